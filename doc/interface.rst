@@ -1,0 +1,744 @@
+===========================================================
+Kinoite-C2C gateway: interface and behaviour specification
+===========================================================
+
+1 Design
+========
+
+The c2c_gateway block is the home side of one chip-to-chip link. Requests
+from the remote socket arrive in 512-bit link containers, each takes an
+entry of a 256-entry tracker, and each enters the on-die CHI issue F mesh
+under the gateway's node ID with the entry index as transaction ID. Mesh
+responses and read data index the tracker, regain the remote requester's
+source and transaction IDs, and leave in link containers together with
+snoops from the home nodes. Snoop responses and write data from the remote
+side go the other way.
+
+Full remapping by tracker index makes every mesh-side SrcID and TxnID pair
+unique by construction, as the reference on CHI transaction ID remapping
+across chip-to-chip links requires of the destination chip (section
+"SrcID and TxnID Combination Uniqueness Requirements").
+
+The far end of the link is a sister block of the same design family on the
+remote socket. Where the link needs a rule that CHI does not give (the
+gateway's own DBIDResp, P-credit distribution, the gateway credit bit),
+this document states it, and the remote side must keep it.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+
+   =========  ========  ===================  ==================================
+   Port       Domain    Frequency            Logic
+   =========  ========  ===================  ==================================
+   clk_core   core      1.06 GHz (943 ps)    link, mesh, tracker, buffers, CSR
+   clk_apb    APB       100 MHz              APB slave and its handshake side
+   =========  ========  ===================  ==================================
+
+In the shift mode (scan_en and scan_mode at 1) both clocks run at 100 MHz.
+
+2.2 Resets
+----------
+
+Both resets are asynchronous and active low. Each is synchronized by two
+flip-flops in its own domain, and every flip-flop of the domain is reset
+synchronously from the synchronizer's output. In scan_mode the
+synchronizer is bypassed and the reset port drives the domain directly.
+
+The timing of each reset is given below. Edges are rising edges of the
+domain's clock.
+
+.. table:: Reset timing
+
+   ===========  ==================================================  ========
+   Reset        Rule                                                 Cycles
+   ===========  ==================================================  ========
+   rst_core_n   minimum time asserted                                4
+   rst_core_n   outputs at reset value after assertion, at most      3
+   rst_core_n   core leaves reset after deassertion, at the edge     3rd
+   rst_apb_n    minimum time asserted                                4
+   rst_apb_n    outputs at reset value after assertion, at most      3
+   rst_apb_n    APB domain leaves reset after deassertion, at edge   3rd
+   ===========  ==================================================  ========
+
+The first cycle after a reset is the cycle that follows the edge at which
+the domain leaves reset.
+
+2.3 What each reset does
+------------------------
+
+Each reset acts on its own domain only.
+
+rst_core_n resets the tracker, the buffers' control state, every queue,
+every credit counter, the link activation state machines and all core
+registers. The link layer and the mesh crosspoint port are reset by the
+same rst_core_n, because the credits held at either end of a link are only
+consistent when both ends restart together. While the core domain is in
+reset it drives link_tx_valid, link_rx_credit, every mesh flitv, every
+lcrdv, mesh_txlinkactivereq and mesh_rxlinkactiveack at 0, and takes no
+container and no flit. The APB bridge completes every access with
+PSLVERR at 1, PRDATA at 0 and no effect, from at most 3 clk_apb cycles
+after rst_core_n falls until at most 3 clk_apb cycles after the core
+domain leaves reset. An access that the core domain took before its reset
+has its effect, which the reset then clears.
+
+The core domain leaves reset with both mesh links in STOP. In the first
+cycle after reset it raises mesh_txlinkactivereq, and it answers
+mesh_rxlinkactivereq as section 5.2 states. It grants its link_rx
+credits as section 4.3 states.
+
+rst_apb_n resets the APB slave and its side of the handshake. The core
+domain keeps running. A write whose request has reached the core domain
+completes whole, and one whose request has not has no effect, so no
+partial write reaches a core register. While the APB domain is in reset
+apb_pready, apb_pslverr, apb_prdata and apb_irq are 0. A transfer that
+is waiting when the APB domain leaves reset proceeds normally, and one may
+start in the first cycle after reset.
+
+3 Ports
+=======
+
+Port names start with the prefix of their interface. The table below
+lists every port with its edge of the block.
+
+.. table:: Ports
+
+   ======================  =====  ======  =====  ==============================================
+   Port                    Dir    Width   Edge   Function
+   ======================  =====  ======  =====  ==============================================
+   clk_core                in     1       south  core clock
+   clk_apb                 in     1       south  APB clock
+   rst_core_n              in     1       south  core reset, asynchronous, active low
+   rst_apb_n               in     1       south  APB reset, asynchronous, active low
+   link_rx_valid           in     1       west   container valid
+   link_rx_data            in     512     west   container
+   link_rx_credit          out    1       west   one container credit returned per cycle at 1
+   link_tx_valid           out    1       west   container valid
+   link_tx_data            out    512     west   container
+   link_tx_credit          in     1       west   one container credit granted per cycle at 1
+   mesh_txsactive          out    1       east   1 whenever the core is out of reset
+   mesh_rxsactive          in     1       east   not used
+   mesh_txlinkactivereq    out    1       east   TX link activation request
+   mesh_txlinkactiveack    in     1       east   TX link activation acknowledge
+   mesh_rxlinkactivereq    in     1       east   RX link activation request
+   mesh_rxlinkactiveack    out    1       east   RX link activation acknowledge
+   mesh_txreq_flitpend     out    1       east   1 while the TX link is in RUN
+   mesh_txreq_flitv        out    1       east   request flit valid
+   mesh_txreq_flit         out    107     east   request flit
+   mesh_txreq_lcrdv        in     1       east   L-credit
+   mesh_txrsp_flitpend     out    1       east   1 while the TX link is in RUN
+   mesh_txrsp_flitv        out    1       east   response flit valid
+   mesh_txrsp_flit         out    59      east   response flit
+   mesh_txrsp_lcrdv        in     1       east   L-credit
+   mesh_txdat_flitpend     out    1       east   1 while the TX link is in RUN
+   mesh_txdat_flitv        out    1       east   data flit valid
+   mesh_txdat_flit         out    350     east   data flit
+   mesh_txdat_lcrdv        in     1       east   L-credit
+   mesh_rxrsp_flitpend     in     1       east   not used
+   mesh_rxrsp_flitv        in     1       east   response flit valid
+   mesh_rxrsp_flit         in     59      east   response flit
+   mesh_rxrsp_lcrdv        out    1       east   L-credit
+   mesh_rxdat_flitpend     in     1       east   not used
+   mesh_rxdat_flitv        in     1       east   data flit valid
+   mesh_rxdat_flit         in     350     east   data flit
+   mesh_rxdat_lcrdv        out    1       east   L-credit
+   mesh_rxsnp_flitpend     in     1       east   not used
+   mesh_rxsnp_flitv        in     1       east   snoop flit valid
+   mesh_rxsnp_flit         in     99      east   snoop flit
+   mesh_rxsnp_lcrdv        out    1       east   L-credit
+   apb_psel                in     1       south  APB4 select
+   apb_penable             in     1       south  APB4 enable
+   apb_pwrite              in     1       south  APB4 write
+   apb_paddr               in     12      south  APB4 byte address
+   apb_pwdata              in     32      south  APB4 write data
+   apb_pstrb               in     4       south  APB4 write strobes
+   apb_pprot               in     3       south  APB4 protection, not used
+   apb_prdata              out    32      south  APB4 read data
+   apb_pready              out    1       south  APB4 ready
+   apb_pslverr             out    1       south  APB4 error
+   apb_irq                 out    1       south  interrupt, level, in clk_apb
+   scan_en                 in     1       south  scan shift enable
+   scan_mode               in     1       south  scan test mode
+   scan_in                 in     9       south  chains 0 to 7 in clk_core, chain 8 in clk_apb
+   scan_out                out    9       south  chain outputs, 0 in the RTL
+   ======================  =====  ======  =====  ==============================================
+
+Every output is driven from a flip-flop, except scan_out after scan
+insertion.
+
+4 Link containers
+=================
+
+4.1 Slots
+---------
+
+A container carries four 128-bit slots, slot k in bits 128k+127 to
+128k. Bits 3 to 0 of a slot give its type, and the flit follows from bit 4
+upwards, least significant bit first. Unused bits are 0 when sent and are
+ignored when received.
+
+.. table:: Slot types
+
+   ======  =====  =========================================================
+   Code    Name   Contents
+   ======  =====  =========================================================
+   0       NONE   empty slot
+   1       REQ    request flit in bits 110 to 4, gateway credit bit in 111
+   2       RSP    response flit in bits 62 to 4
+   3       SNP    snoop flit in bits 102 to 4
+   4       DAT    data flit in bits 353 to 4 of this slot and the next two
+   5-15    none   illegal
+   ======  =====  =========================================================
+
+A data flit fills three consecutive slots and starts at slot 0 or 1. The
+two slots that it covers beyond its first carry no type code. A container
+therefore holds either up to four single-slot flits, or one data flit and
+one single-slot flit (in slot 3 when the data starts at slot 0, in slot 0
+when it starts at slot 1).
+
+On link_rx the legal types are REQ, RSP and DAT. On link_tx the gateway
+sends RSP, SNP and DAT.
+
+4.2 Receive order
+-----------------
+
+Containers are taken in arrival order. From the container at the head of
+the queue the gateway takes, in each cycle, at most one REQ, at most one
+RSP and at most one DAT flit, each the lowest-numbered one of its type not
+yet taken. A flit is taken only when the unit behind it can accept it
+(section 7). The container is retired, and its credit returned, once all
+its flits have been taken. Flits of the next container wait until then,
+so every flit of a container is handled before any flit of a later one.
+
+A slot with an illegal type, a SNP slot, or a DAT type in slot 2 or 3 sets
+ERR_STATUS.LINK_SLOT and is ignored. A DAT type in slot 0 or 1 covers the
+next two slots whatever they hold.
+
+4.3 Link credits
+----------------
+
+Link credits count containers. The receive queue holds 6 containers, so
+the gateway grants 6 credits on link_rx_credit after the core leaves
+reset, one per cycle, starting within 2 cycles of the first cycle after
+reset. It then returns one credit for each container retired. The link
+layer must send a container only while it holds a credit.
+
+On link_tx the gateway starts from no credit. The link layer grants its
+credits with link_tx_credit pulses, one per cycle, at most 15 in total,
+and must not grant any before it has seen the first link_rx_credit pulse
+after reset. The gateway sends one container per credit and the link
+layer returns the credit when it frees the container.
+
+The credit loop to a link layer 1 mm away is 4 cycles (credit register,
+link layer turn-around, container register, queue write), so 6 containers
+give full rate with 2 cycles of margin.
+
+5 Mesh channels
+===============
+
+5.1 Channels and flits
+----------------------
+
+The gateway is a request node on the mesh, with CHI issue F channels
+TXREQ, TXRSP and TXDAT towards the crosspoint and RXRSP, RXDAT and RXSNP
+from it. Data flits carry 256 bits of data. The flit formats are given in
+section 6.
+
+5.2 Link activation
+-------------------
+
+The TX link leaves reset in STOP. In the first cycle after reset the
+gateway raises mesh_txlinkactivereq (ACTIVATE) and keeps it at 1. Once
+mesh_txlinkactiveack is 1 the TX link is in RUN. The crosspoint grants
+L-credits on the TX channels in RUN only, and the gateway sends a flit
+only in RUN and only with a credit. The gateway never starts a
+deactivation.
+
+The RX link leaves reset in STOP. When mesh_rxlinkactivereq is 1 and the
+core is out of reset, the gateway raises mesh_rxlinkactiveack in the next
+cycle, and the RX link is in RUN. The gateway then grants INGRESS_DEPTH
+L-credits on each of RXRSP, RXDAT and RXSNP, one per cycle on each
+channel, and after that one credit for each flit that leaves an ingress
+queue. If mesh_rxlinkactivereq falls, mesh_rxlinkactiveack falls in the
+next cycle and no further credit is granted. Deactivation is not otherwise
+supported, and the link restarts only through rst_core_n.
+
+Flitpend outputs are 1 while the TX link is in RUN. Flitpend inputs and
+mesh_rxsactive are not used, and mesh_txsactive is 1 while the core is out
+of reset.
+
+5.3 L-credits
+-------------
+
+The gateway counts up to 15 L-credits on each TX channel. Each ingress
+queue holds INGRESS_DEPTH flits (6 to 12, set in the top module), and the
+L-credit loop closes within 6 cycles (credit register, crosspoint
+turn-around, flit register, queue write), so full rate holds from a depth
+of 6.
+
+6 Flit formats
+==============
+
+Node IDs are 7 bits and transaction IDs 12 bits. Fields are listed from
+bit 0 upwards. The same formats are used on the mesh and inside link
+slots. Fields of CHI issue F that are not listed are not carried.
+
+The request flit is given below (107 bits).
+
+.. table:: REQ flit
+
+   ============  ========  ====
+   Field         Bits      Width
+   ============  ========  ====
+   QoS           3:0       4
+   TgtID         10:4      7
+   SrcID         17:11     7
+   TxnID         29:18     12
+   Opcode        36:30     7
+   Size          39:37     3
+   Addr          91:40     52
+   NS            92        1
+   AllowRetry    93        1
+   Order         95:94     2
+   PCrdType      99:96     4
+   MemAttr       103:100   4
+   SnpAttr       104       1
+   ExpCompAck    105       1
+   Excl          106       1
+   ============  ========  ====
+
+The response flit is given below (59 bits).
+
+.. table:: RSP flit
+
+   ============  ========  ====
+   Field         Bits      Width
+   ============  ========  ====
+   QoS           3:0       4
+   TgtID         10:4      7
+   SrcID         17:11     7
+   TxnID         29:18     12
+   Opcode        34:30     5
+   RespErr       36:35     2
+   Resp          39:37     3
+   FwdState      42:40     3
+   DBID          54:43     12
+   PCrdType      58:55     4
+   ============  ========  ====
+
+The snoop flit is given below (99 bits). Addr holds address bits 51 to 3.
+
+.. table:: SNP flit
+
+   ============  ========  ====
+   Field         Bits      Width
+   ============  ========  ====
+   QoS           3:0       4
+   SrcID         10:4      7
+   TxnID         22:11     12
+   FwdNID        29:23     7
+   FwdTxnID      41:30     12
+   Opcode        46:42     5
+   Addr          95:47     49
+   NS            96        1
+   DoNotGoToSD   97        1
+   RetToSrc      98        1
+   ============  ========  ====
+
+The data flit is given below (350 bits).
+
+.. table:: DAT flit
+
+   ============  ========  ====
+   Field         Bits      Width
+   ============  ========  ====
+   QoS           3:0       4
+   TgtID         10:4      7
+   SrcID         17:11     7
+   TxnID         29:18     12
+   HomeNID       36:30     7
+   Opcode        40:37     4
+   RespErr       42:41     2
+   Resp          45:43     3
+   DBID          57:46     12
+   CCID          59:58     2
+   DataID        61:60     2
+   BE            93:62     32
+   Data          349:94    256
+   ============  ========  ====
+
+Opcodes use the CHI issue F encodings. The request opcodes that the
+gateway carries, and their kinds and retry classes, are listed below.
+
+.. table:: Request opcodes
+
+   ===================  =====  ========  =====
+   Opcode               Code   Kind      Class
+   ===================  =====  ========  =====
+   ReadShared           0x01   read      1
+   ReadClean            0x02   read      1
+   ReadOnce             0x03   read      1
+   ReadNoSnp            0x04   read      1
+   ReadUnique           0x07   read      1
+   ReadNotSharedDirty   0x26   read      1
+   CleanShared          0x08   dataless  1
+   CleanInvalid         0x09   dataless  1
+   MakeInvalid          0x0A   dataless  1
+   CleanUnique          0x0B   dataless  1
+   MakeUnique           0x0C   dataless  1
+   Evict                0x0D   dataless  0
+   WriteEvictFull       0x15   write     0
+   WriteCleanFull       0x17   write     0
+   WriteUniquePtl       0x18   write     1
+   WriteUniqueFull      0x19   write     1
+   WriteBackPtl         0x1A   write     0
+   WriteBackFull        0x1B   write     0
+   WriteNoSnpPtl        0x1C   write     1
+   WriteNoSnpFull       0x1D   write     1
+   ===================  =====  ========  =====
+
+Response opcodes are SnpResp 0x01, CompAck 0x02, RetryAck 0x03, Comp
+0x04, CompDBIDResp 0x05, DBIDResp 0x06, PCrdGrant 0x07, ReadReceipt 0x08,
+SnpRespFwded 0x09 and RespSepData 0x0B. Data opcodes are SnpRespData 0x1,
+CopyBackWrData 0x2, NonCopyBackWrData 0x3, CompData 0x4, SnpRespDataPtl
+0x5, SnpRespDataFwded 0x6 and DataSepResp 0xB. Snoop opcodes are passed
+on without being decoded.
+
+Every transfer of data is a 64-byte line of two beats, DataID 0 and 2.
+The link carries only requests with Size 6 (64 bytes), and the gateway
+expects two beats for every read and every write.
+
+7 Transactions
+==============
+
+7.1 Identifiers on each side
+----------------------------
+
+On the mesh the gateway uses its node ID, CTRL.NODE_ID, as SrcID, and the
+tracker entry index (0 to 255, bits 11 to 8 at 0) as TxnID. On the link
+it names itself by CTRL.LINK_ID. Home nodes have mesh node IDs 0 to 63,
+and the node map gives each its link-side ID: every home node ID sent on
+the link (SrcID of responses, data and snoops, and HomeNID of data) is
+replaced by NODE_MAP[ID bits 5:0]. A link-side target ID received in a
+snoop response is turned back into a mesh node ID by searching the node
+map for the lowest index whose entry equals it. If no entry matches, the
+flit is dropped and ERR_STATUS.MAP_MISS is set.
+
+7.2 Requests
+------------
+
+Each REQ slot received is one request. A request with an opcode not in
+the request opcode table is dropped and sets ERR_STATUS.LINK_OP.
+
+The gateway holds F, the number of free tracker entries, LF, the number
+of free write lines of the inbound buffer (of 56), and R, the number of
+P-credits outstanding towards the remote side (section 7.3). A request
+is accepted or retried as follows.
+
+- AllowRetry 1: accepted when F > R, and for a write also LF > R.
+  Otherwise the gateway answers with its own RetryAck and records one
+  retried request of the request's class.
+- AllowRetry 0: the request uses a P-credit. It is accepted when F >= 1,
+  and for a write also LF >= 1, and R is then decreased by one. Otherwise
+  it waits at the head of the receive queue until an entry (and line)
+  frees. Such a wait is always short, because R never exceeds F and LF
+  for longer than it takes a home node's RetryAck to free its entry.
+
+F, LF and R may lag the frees of the last 2 cycles, so a request that
+arrives when F − R is 2 or less may be retried or accepted. The order in
+which free entries and lines are used is free.
+
+An accepted request takes a free entry and, for a write, a free write
+line. Its source ID, transaction ID and opcode are kept for the data path
+and its source ID, transaction ID, line and kind for the response path.
+The request is sent on TXREQ with these changes:
+
+.. table:: Request sent on TXREQ
+
+   ============  ===================================================
+   Field         Value
+   ============  ===================================================
+   SrcID         CTRL.NODE_ID
+   TxnID         entry index
+   ExpCompAck    0 for a write, else as received
+   AllowRetry    1 if AllowRetry was 0 and the gateway credit bit 1
+   PCrdType      0 if AllowRetry was 0 and the gateway credit bit 1
+   other fields  as received
+   ============  ===================================================
+
+Requests leave on TXREQ in the order in which they were accepted.
+
+For every accepted write the gateway sends its own DBIDResp on the link
+at once: TgtID and TxnID are the request's SrcID and TxnID, SrcID is
+CTRL.LINK_ID and DBID is the write line (0 to 55). Other fields are 0.
+The remote side sends the two beats of write data with TxnID equal to
+that DBID, without waiting for the home node.
+
+7.3 Retry and P-credits
+-----------------------
+
+The gateway's RetryAck on the link has TgtID and TxnID from the request,
+SrcID CTRL.LINK_ID and PCrdType equal to the request's class. Other fields
+are 0. Retried requests are counted in two classes, class 0 for
+write-backs and evictions and class 1 for the rest.
+
+While a retried request is counted, F > R and LF > R, the gateway grants
+one P-credit per cycle: a PCrdGrant on the link with SrcID CTRL.LINK_ID,
+TgtID 0, TxnID 0 and PCrdType 0 if a class 0 request is counted, else 1.
+The count of that class falls by one and R rises by one.
+
+A PCrdGrant on the link names no requester. The remote side gives it to
+one of its requesters that was retried with that PCrdType by the sender
+of the grant. A request sent again with such a credit has AllowRetry 0,
+and its gateway credit bit says whose credit it uses: 1 for a credit
+granted by the gateway, 0 for a credit granted by a home node.
+
+A home node's RetryAck is restored like any response (section 7.4) and
+ends the entry. A home node's PCrdGrant does not index the tracker. It is
+passed on with SrcID NODE_MAP[SrcID], TgtID 0 and TxnID 0, and R rises by
+one, so that the request sent again finds an entry.
+
+The retry counts hold up to 511 each. The remote side never has more
+requests waiting for a grant.
+
+7.4 Responses from the mesh
+---------------------------
+
+A response on RXRSP indexes the tracker by TxnID bits 7 to 0. If TxnID
+bits 11 to 8 are not 0 or the entry is not allocated, the response is
+dropped (except PCrdGrant, which indexes nothing). Otherwise it is handled
+by its opcode and the entry's kind as the table below gives.
+
+.. table:: Responses on RXRSP
+
+   ==============  ===========  =========================================
+   Opcode          Entry kind   Action
+   ==============  ===========  =========================================
+   Comp            dataless     sent on the link; completes the entry
+   Comp            write        sent on the link; Comp part done
+   CompDBIDResp    write        sent on the link as Comp; Comp and DBID
+                                parts done; target and DBID kept
+   DBIDResp        write        not sent; DBID part done; target and DBID
+                                kept
+   RespSepData     read         sent on the link; RespSepData part done
+   ReadReceipt     read         sent on the link
+   RetryAck        any          sent on the link; ends the entry
+   PCrdGrant       none         sent on the link (section 7.3)
+   other           any          dropped; sets ERR_STATUS.MESH_OP
+   ==============  ===========  =========================================
+
+A response sent on the link is restored: TgtID becomes the request's
+SrcID, TxnID the request's TxnID and SrcID NODE_MAP[SrcID]. Every other
+field is unchanged. The target and DBID kept for a write are the
+response's SrcID and DBID, and write data is sent to them.
+
+7.5 Read data from the mesh
+---------------------------
+
+CompData and DataSepResp on RXDAT to an allocated read entry are restored
+and sent on the link: TgtID becomes the request's SrcID, TxnID the
+request's TxnID, SrcID NODE_MAP[SrcID], HomeNID NODE_MAP[HomeNID] and BE
+all ones. Every other field is unchanged. Data to an unallocated entry is
+dropped, and any other opcode, or data to an entry of another kind, is
+dropped and sets ERR_STATUS.MESH_OP. Read data leaves on the link in the
+order in which it arrived on RXDAT.
+
+7.6 Write data
+--------------
+
+Write data from the link (CopyBackWrData or NonCopyBackWrData) names its
+write line by TxnID. Data whose TxnID is not an allocated write line
+(TxnID above 55, or a line not in use, or a beat already received) is
+dropped and sets ERR_STATUS.WDATA_LINE. Each beat is kept with its BE,
+Opcode, Resp, RespErr, CCID and QoS.
+
+A line's data is sent on TXDAT once both its beats are in and its DBID
+part is done, whichever comes later: DataID 0 first, then DataID 2, with
+TgtID and TxnID set to the kept target and DBID, SrcID CTRL.NODE_ID,
+HomeNID 0 and DBID 0. Every other field is as received.
+
+If the home node answers a write with RetryAck, the write's data still
+arrives from the link and is dropped. Its entry and line are freed when
+both beats have arrived.
+
+7.7 Completion and CompAck
+--------------------------
+
+Every entry is freed exactly once, when the last part that it waits for
+is done, whatever the order in which the parts arrive and whether they
+arrive in the same cycle or not.
+
+.. table:: Parts that free an entry
+
+   ========  ===============================================================
+   Kind      Freed when
+   ========  ===============================================================
+   read      both beats have been placed in link containers, and the
+             RespSepData has been restored if a DataSepResp was received
+   dataless  the Comp has been placed in a link container
+   write     the Comp and DBID parts are done and both beats have been sent
+             on TXDAT
+   any       a RetryAck has been restored (a write also waits for its data)
+   ========  ===============================================================
+
+A flit is placed in a link container in the cycle in which that container
+is valid on link_tx.
+
+For a read or dataless request with ExpCompAck 1, the gateway sends
+CompAck on TXRSP when the entry is freed, except after a RetryAck. Its
+SrcID is CTRL.NODE_ID. TgtID and TxnID are the HomeNID and DBID of the
+last data beat placed, or the SrcID and DBID of the RespSepData if that
+freed the entry, or the SrcID and DBID of the Comp for a dataless request.
+A home node sends no snoop for the line before it sees the CompAck, so a
+snoop never overtakes the completion on the link.
+
+A write line is freed when its data has left on TXDAT or been dropped.
+
+7.8 Snoops
+----------
+
+A snoop on RXSNP is sent on the link with SrcID NODE_MAP[SrcID] and every
+other field unchanged. Snoops leave in the order in which they arrived.
+
+A snoop response from the link (SnpResp or SnpRespFwded in an RSP slot)
+is sent on TXRSP with TgtID turned back into a mesh node ID (section 7.1)
+and SrcID CTRL.NODE_ID. Other RSP opcodes from the link are dropped and
+set ERR_STATUS.LINK_OP.
+
+Snoop response data from the link (SnpRespData, SnpRespDataPtl,
+SnpRespDataFwded in a DAT slot) is kept in one of 16 beat buffers (the
+eight lines of the inbound buffer kept for it) and sent on TXDAT with TgtID
+turned back into a mesh node ID and SrcID CTRL.NODE_ID. Each beat is sent
+on its own, ahead of any write data, in the order of arrival. Snoop data
+therefore drains on the mesh's TXDAT credits and never waits for write
+data or for the link. When all 16 beat buffers are full, the DAT flit
+waits in the receive queue.
+
+Other DAT opcodes from the link are dropped and set ERR_STATUS.LINK_OP.
+
+7.9 Outbound packing
+--------------------
+
+Link containers are filled from four sources: read data, restored
+responses, the gateway's own responses (DBIDResp, RetryAck, PCrdGrant)
+and snoops. Each source keeps its own order. When read data is ready, a
+container holds one data flit in slots 0 to 2 and one single-slot flit in
+slot 3. Otherwise it holds up to three single-slot flits, at most one from
+each source, in slots 0, 1 and 2. When several single-slot sources are
+ready for one slot they take turns. A container is sent only with a link
+credit.
+
+7.10 Mesh outputs
+-----------------
+
+TXRSP carries CompAck and snoop responses, which take turns when both
+wait. TXDAT carries snoop response data before write data. Each flit
+leaves only with an L-credit.
+
+8 Requests that meet
+====================
+
+The outcome where two requests or events meet on one address or resource
+is given below. Where the order is free, a test must accept either.
+
+.. table:: Collisions
+
+   ==========================================  ===========================================
+   Case                                        Outcome
+   ==========================================  ===========================================
+   two requests in one container               accepted in slot order, leave TXREQ in order
+   requests to one address                     sent on TXREQ in link order; the home
+                                               node orders them
+   request near a full tracker                 accepted or retried, free (section 7.2)
+   which free entry or line is used            free
+   response and data for one entry in one       both applied, entry freed once
+   cycle
+   DataSepResp ahead of, behind or with          entry freed after the last; CompAck once
+   RespSepData
+   DBIDResp before or after the write data     data sent when both are in
+   CompDBIDResp before the write data          entry freed only after the data leaves
+   RetryAck from a home node on a write        data dropped on arrival, entry freed after
+   gateway DBIDResp and restored Comp of one   order on the link free
+   write
+   responses, data and snoops on the link      each source in order, between sources free
+   snoop and completion for one line           the snoop follows the completion on the link
+                                               when the home node waits for CompAck
+   CompAck and snoop response on TXRSP         order free
+   node map write and a snoop in flight        old or new link-side ID
+   CTRL write and a request in flight          old or new NODE_ID or LINK_ID
+   ==========================================  ===========================================
+
+9 Registers
+===========
+
+Registers are 32 bits wide, in the core domain, and reached through the
+APB slave. An access takes a few clk_apb cycles, because the bridge
+passes each access to the core domain by a request and acknowledge
+handshake. Writes honour PSTRB by byte. An access to an unmapped address
+completes with PSLVERR at 1 and no effect. Writes to read-only fields have
+no effect.
+
+.. table:: Register map
+
+   =======  ============  ======  ================================================
+   Offset   Name          Access  Fields
+   =======  ============  ======  ================================================
+   0x000    CTRL          RW      NODE_ID 6:0 (reset 0x40), LINK_ID 14:8 (reset 0x7F)
+   0x004    STATUS        RO      FREE_COUNT 8:0 (reset 256), TX_RUN 16, RX_RUN 17
+   0x008    ERR_STATUS    W1C     error flags 4:0 (reset 0)
+   0x00C    IRQ_ENABLE    RW      enables 4:0 (reset 0)
+   0x010    CREDITS       RO      PCRD_RESERVE 8:0, RETRY_WAIT0 24:16 (reset 0)
+   0x014    RETRY_WAIT1   RO      RETRY_WAIT1 8:0 (reset 0)
+   0x100    NODE_MAP[i]   RW      LINK_ID 6:0 of mesh home node i, i = 0 to 63,
+                                  at 0x100 + 4i (reset i)
+   =======  ============  ======  ================================================
+
+The error flags are listed below. Each is set by the event and cleared by
+writing 1.
+
+.. table:: Error flags
+
+   ====  ===========  ======================================================
+   Bit   Name         Set by
+   ====  ===========  ======================================================
+   0     LINK_SLOT    illegal slot type or DAT in slot 2 or 3
+   1     LINK_OP      unsupported opcode in a link REQ, RSP or DAT slot
+   2     MESH_OP      unexpected opcode on RXRSP or RXDAT for the entry's kind
+   3     MAP_MISS     snoop response target not in the node map
+   4     WDATA_LINE   write data for a line that is not waiting for it
+   ====  ===========  ======================================================
+
+apb_irq is 1 while any flag is set with its enable, after a two-flip-flop
+synchronizer into clk_apb.
+
+10 Throughput and latency
+=========================
+
+The block carries one request and one data flit per cycle in each
+direction. The workload run of the testbench measures the figures below
+over one window of at least 2,000 consecutive cycles in which every
+container on link_rx carries a request and a data flit, and the mesh
+answers at full rate.
+
+.. table:: Throughput figures
+
+   =======================  ===================================================
+   Figure                   Counted
+   =======================  ===================================================
+   inbound_req_per_cycle    requests leaving on TXREQ per cycle
+   inbound_dat_per_cycle    data flits leaving on TXDAT per cycle
+   outbound_msg_per_cycle   single-slot flits leaving in link containers per cycle
+   outbound_dat_per_cycle   data flits leaving in link containers per cycle
+   =======================  ===================================================
+
+Each must be at least 0.99. Two latencies are at most 5 cycles of
+clk_core with no back-pressure: from the cycle in which a container is
+valid on link_rx to the cycle in which its request is valid on TXREQ, and
+from the cycle in which a response or data flit is valid on RXRSP or RXDAT
+to the cycle in which the container that carries it is valid on link_tx.
