@@ -81,7 +81,8 @@ registers. The link layer and the mesh crosspoint port are reset by the
 same rst_core_n, because the credits held at either end of a link are only
 consistent when both ends restart together. While the core domain is in
 reset it drives link_tx_valid, link_rx_credit, every mesh flitv, every
-lcrdv, mesh_txlinkactivereq and mesh_rxlinkactiveack at 0, and takes no
+flitpend, every lcrdv, mesh_txsactive, mesh_txlinkactivereq and
+mesh_rxlinkactiveack at 0, and takes no
 container and no flit. The APB bridge completes every access with
 PSLVERR at 1, PRDATA at 0 and no effect, from at most 3 clk_apb cycles
 after rst_core_n falls until at most 3 clk_apb cycles after the core
@@ -254,8 +255,9 @@ section 6.
 -------------------
 
 The TX link leaves reset in STOP. In the first cycle after reset the
-gateway raises mesh_txlinkactivereq (ACTIVATE) and keeps it at 1. Once
-mesh_txlinkactiveack is 1 the TX link is in RUN. The crosspoint grants
+gateway raises mesh_txlinkactivereq (ACTIVATE) and keeps it at 1. The TX
+link is in RUN from at most 2 cycles after mesh_txlinkactiveack is first
+seen at 1, and the flitpend outputs are 1 from then on. The crosspoint grants
 L-credits on the TX channels in RUN only, and the gateway sends a flit
 only in RUN and only with a credit. The gateway never starts a
 deactivation.
@@ -447,12 +449,20 @@ is accepted or retried as follows.
 - AllowRetry 0: the request uses a P-credit. It is accepted when F >= 1,
   and for a write also LF >= 1, and R is then decreased by one. Otherwise
   it waits at the head of the receive queue until an entry (and line)
-  frees. Such a wait is always short, because R never exceeds F and LF
-  for longer than it takes a home node's RetryAck to free its entry.
+  frees. With the rules of section 7.3, F falls below R only by the
+  entries of home-retried writes whose data has not yet arrived, and that
+  data is on the link ahead of the request, so the wait ends once the
+  counts have caught up.
 
 F, LF and R may lag the frees of the last 2 cycles, so a request that
 arrives when F − R is 2 or less may be retried or accepted. The order in
 which free entries and lines are used is free.
+
+Allocation keeps one request per cycle while at least four entries are
+free, because two free indices are held ready and the search refills
+them. A request that reaches the allocator while F is at least 1 waits at
+most 2 cycles for a prepared index. An entry freed in cycle t can be
+handed out again from cycle t+2.
 
 An accepted request takes a free entry and, for a write, a free write
 line. Its source ID, transaction ID and opcode are kept for the data path
@@ -500,9 +510,15 @@ and its gateway credit bit says whose credit it uses: 1 for a credit
 granted by the gateway, 0 for a credit granted by a home node.
 
 A home node's RetryAck is restored like any response (section 7.4) and
-ends the entry. A home node's PCrdGrant does not index the tracker. It is
-passed on with SrcID NODE_MAP[SrcID], TgtID 0 and TxnID 0, and R rises by
-one, so that the request sent again finds an entry.
+ends the entry. R rises by one when the RetryAck is restored, in the cycle
+in which it frees the entry or marks a write as waiting for its data, so
+that the request sent again finds an entry. A home node's PCrdGrant does
+not index the tracker. It is passed on with SrcID NODE_MAP[SrcID], TgtID 0
+and TxnID 0, and leaves R unchanged.
+
+The remote side sends again exactly the request that was retried. It
+sends the data of every write whose DBIDResp it has received before it
+sends any request with AllowRetry 0.
 
 The retry counts hold up to 511 each. The remote side never has more
 requests waiting for a grant.
@@ -527,11 +543,16 @@ by its opcode and the entry's kind as the table below gives.
    DBIDResp        write        not sent; DBID part done; target and DBID
                                 kept
    RespSepData     read         sent on the link; RespSepData part done
-   ReadReceipt     read         sent on the link
+   ReadReceipt     read         sent on the link; ReadReceipt part done
+                   (Order not 0)
    RetryAck        any          sent on the link; ends the entry
    PCrdGrant       none         sent on the link (section 7.3)
    other           any          dropped; sets ERR_STATUS.MESH_OP
    ==============  ===========  =========================================
+
+A response that the table does not give for the entry's kind (a
+ReadReceipt for a read whose Order was 0 among them) is dropped and sets
+ERR_STATUS.MESH_OP.
 
 A response sent on the link is restored: TgtID becomes the request's
 SrcID, TxnID the request's TxnID and SrcID NODE_MAP[SrcID]. Every other
@@ -553,7 +574,7 @@ order in which it arrived on RXDAT.
 --------------
 
 Write data from the link (CopyBackWrData or NonCopyBackWrData) names its
-write line by TxnID. Data whose TxnID is not an allocated write line
+write line by TxnID, and DataID bit 1 gives the beat (bit 0 is ignored). Data whose TxnID is not an allocated write line
 (TxnID above 55, or a line not in use, or a beat already received) is
 dropped and sets ERR_STATUS.WDATA_LINE. Each beat is kept with its BE,
 Opcode, Resp, RespErr, CCID and QoS.
@@ -565,7 +586,10 @@ HomeNID 0 and DBID 0. Every other field is as received.
 
 If the home node answers a write with RetryAck, the write's data still
 arrives from the link and is dropped. Its entry and line are freed when
-both beats have arrived.
+both beats have arrived, or at once if both are already in. The RetryAck
+is placed on the link only after the gateway's own DBIDResp for that
+write, so the remote side never receives a DBIDResp for a request that it
+already takes as retried.
 
 7.7 Completion and CompAck
 --------------------------
@@ -579,8 +603,10 @@ arrive in the same cycle or not.
    ========  ===============================================================
    Kind      Freed when
    ========  ===============================================================
-   read      both beats have been placed in link containers, and the
-             RespSepData has been restored if a DataSepResp was received
+   read      both beats have been placed in link containers, the
+             RespSepData has been placed in a link container if a
+             DataSepResp was received, and the ReadReceipt has been
+             restored if the request's Order was not 0
    dataless  the Comp has been placed in a link container
    write     the Comp and DBID parts are done and both beats have been sent
              on TXDAT
@@ -593,8 +619,11 @@ is valid on link_tx.
 For a read or dataless request with ExpCompAck 1, the gateway sends
 CompAck on TXRSP when the entry is freed, except after a RetryAck. Its
 SrcID is CTRL.NODE_ID. TgtID and TxnID are the HomeNID and DBID of the
-last data beat placed, or the SrcID and DBID of the RespSepData if that
-freed the entry, or the SrcID and DBID of the Comp for a dataless request.
+last data beat placed, or the SrcID and DBID of the RespSepData if its
+placement freed the entry, or the SrcID and DBID of the Comp for a
+dataless request. These are the mesh-side IDs, as received. An entry may
+be allocated again as soon as it is freed, because CompAck and write data
+are addressed by the home node's DBID.
 A home node sends no snoop for the line before it sees the CompAck, so a
 snoop never overtakes the completion on the link.
 
@@ -626,8 +655,8 @@ Other DAT opcodes from the link are dropped and set ERR_STATUS.LINK_OP.
 --------------------
 
 Link containers are filled from four sources: read data, restored
-responses, the gateway's own responses (DBIDResp, RetryAck, PCrdGrant)
-and snoops. Each source keeps its own order. When read data is ready, a
+responses (a home node's PCrdGrant passed on among them), the gateway's
+own responses (DBIDResp, RetryAck, PCrdGrant) and snoops. Each source keeps its own order. When read data is ready, a
 container holds one data flit in slots 0 to 2 and one single-slot flit in
 slot 3. Otherwise it holds up to three single-slot flits, at most one from
 each source, in slots 0, 1 and 2. When several single-slot sources are
@@ -666,6 +695,10 @@ is given below. Where the order is free, a test must accept either.
    RetryAck from a home node on a write        data dropped on arrival, entry freed after
    gateway DBIDResp and restored Comp of one   order on the link free
    write
+   gateway DBIDResp and home RetryAck of one   DBIDResp first
+   write
+   RespSepData and a snoop to the same line    RespSepData first when the home node
+                                               waits for CompAck
    responses, data and snoops on the link      each source in order, between sources free
    snoop and completion for one line           the snoop follows the completion on the link
                                                when the home node waits for CompAck
@@ -680,9 +713,18 @@ is given below. Where the order is free, a test must accept either.
 Registers are 32 bits wide, in the core domain, and reached through the
 APB slave. An access takes a few clk_apb cycles, because the bridge
 passes each access to the core domain by a request and acknowledge
-handshake. Writes honour PSTRB by byte. An access to an unmapped address
-completes with PSLVERR at 1 and no effect. Writes to read-only fields have
-no effect.
+handshake, which gives 4 wait states. Writes honour PSTRB by byte, and
+PRDATA is 0 for a write. An access to an address that is not exactly one
+of the offsets below (an unaligned one included) completes with PSLVERR
+at 1 and no effect. Writes to read-only registers have no effect and no
+error. Reserved bits read as 0, and PRDATA is 0 for an access that
+completes with PSLVERR. An error event in the same cycle as a write that
+clears its flag leaves the flag set.
+
+A transfer that is waiting while the APB domain is reset is passed to the
+core domain again after the reset, so a write held through an APB reset
+may take effect twice. Only a write-1-to-clear of ERR_STATUS can tell,
+when a flag is set again in between.
 
 .. table:: Register map
 
@@ -738,7 +780,8 @@ answers at full rate.
    =======================  ===================================================
 
 Each must be at least 0.99. Two latencies are at most 5 cycles of
-clk_core with no back-pressure: from the cycle in which a container is
+clk_core with no back-pressure, and are measured but not bounded with
+back-pressure: from the cycle in which a container is
 valid on link_rx to the cycle in which its request is valid on TXREQ, and
 from the cycle in which a response or data flit is valid on RXRSP or RXDAT
 to the cycle in which the container that carries it is valid on link_tx.

@@ -1,0 +1,165 @@
+# ============================================================================
+# Makefile          Synthesis, floorplan, placement and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR  ?= build/flow
+export NUM_CORES FLOW_HOME FLOW_DIR
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC       := flow/constraints/c2c_gateway.sdc
+CONFIG    := signoff/c2c_gateway.toml
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes. Each key is a
+# digest of the stage's own files and the key before it, and a stage leaves a
+# stamp named after its key. Stamps are order-only prerequisites, so dates
+# play no part and a build folder restored from a cache is reused as it is.
+
+digest = $(firstword $(shell { cat $(1) /dev/null; printf '%s' '$(2)'; } | sha256sum))
+
+# The platform's list is replaced on the command line, so it is repeated here
+# with DFFHQx4 added, which has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+STAGES := synth floorplan macros pins grid place stitch legalize report
+TOOLS  := $(shell openroad -version 2>&1; yosys -V 2>&1)
+
+SYNTH_KEY     := $(call digest,$(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS) $(FLOW_HOME) $(RTL_FILES) $(TOOLS))
+FLOORPLAN_KEY := $(call digest,flow/settings.tcl flow/tcl/common.tcl flow/tcl/floorplan.tcl,$(SYNTH_KEY))
+MACROS_KEY    := $(call digest,flow/tcl/macros.tcl,$(FLOORPLAN_KEY))
+PINS_KEY      := $(call digest,flow/tcl/pins.tcl $(wildcard flow/pins/*.txt),$(MACROS_KEY))
+GRID_KEY      := $(call digest,flow/tcl/grid.tcl,$(PINS_KEY))
+PLACE_KEY     := $(call digest,flow/tcl/place.tcl $(SDC),$(GRID_KEY))
+STITCH_KEY    := $(call digest,flow/tcl/stitch.tcl,$(PLACE_KEY))
+LEGALIZE_KEY  := $(call digest,flow/tcl/legalize.tcl,$(STITCH_KEY))
+REPORT_KEY    := $(call digest,flow/tcl/report.tcl flow/draw_layout.py,$(LEGALIZE_KEY))
+
+STAMPS := $(FLOW_DIR)/stamps
+stamp   = $(STAMPS)/$(1).$($(shell echo $(1) | tr a-z A-Z)_KEY)
+
+# Removes the stamps of a stage and of every stage after it
+forget  = rm -f $(foreach stage,$(wordlist $(1),99,$(STAGES)),$(STAMPS)/$(stage).*)
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+run_tcl  = mkdir -p $(FLOW_DIR)/logs && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/tcl/$(1).tcl
+
+.PHONY: synth floorplan place report early check model bench signoff clean-flow
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(ORFS_WORK) \
+         PROJECT_ROOT=$(CURDIR) \
+         RTL_FILES="$(abspath $(RTL_FILES))" \
+         DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+synth: | $(call stamp,synth)
+
+$(call stamp,synth):
+	$(call forget,1)
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(STAMPS)
+	$(ORFS) synth
+	cp $(ORFS_WORK)/results/asap7/c2c_gateway/base/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_WORK)/reports/asap7/c2c_gateway/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: | $(call stamp,grid)
+
+$(call stamp,floorplan): | $(call stamp,synth)
+	$(call forget,2)
+	$(call run_tcl,floorplan)
+	touch $@
+
+$(call stamp,macros): | $(call stamp,floorplan)
+	$(call forget,3)
+	$(call run_tcl,macros)
+	touch $@
+
+$(call stamp,pins): | $(call stamp,macros)
+	$(call forget,4)
+	$(call run_tcl,pins)
+	touch $@
+
+$(call stamp,grid): | $(call stamp,pins)
+	$(call forget,5)
+	$(call run_tcl,grid)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: | $(call stamp,report)
+
+$(call stamp,place): | $(call stamp,grid)
+	$(call forget,6)
+	$(call run_tcl,place)
+	touch $@
+
+$(call stamp,stitch): | $(call stamp,place)
+	$(call forget,7)
+	$(call run_tcl,stitch)
+	touch $@
+
+$(call stamp,legalize): | $(call stamp,stitch)
+	$(call forget,8)
+	$(call run_tcl,legalize)
+	touch $@
+
+$(call stamp,report): | $(call stamp,legalize)
+	$(call forget,9)
+	$(call run_tcl,report)
+	touch $@
+
+report: | $(call stamp,report)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Constraints and taps of the placed database, in every mode and corner
+early: | $(call stamp,legalize)
+	timeout 1800 signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.odb
+
+# Floorplan, pin, layer and scan targets of the placed database
+check: | $(call stamp,legalize)
+	timeout 900 $(OPENROAD) -log $(FLOW_DIR)/logs/check.log flow/check/floorplan_check.tcl
+
+# ----------------------------------------------------------------------------
+# Model, bench and sign-off
+# ----------------------------------------------------------------------------
+
+# The protocol models and the testbench add their targets here.
+model:
+	@echo "make model: the Murphi models have no target yet" >&2; exit 1
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+signoff:
+	signoff run $(CONFIG)
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

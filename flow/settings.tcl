@@ -1,0 +1,92 @@
+# ============================================================================
+# settings.tcl      Physical settings by stage of the flow
+# ============================================================================
+
+# Lengths in um
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization   0.45
+set outline_aspect       1.6
+set core_margin          2.16
+set row_height           0.270
+set site_width           0.054
+set site_name            asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Scan replacement
+# ----------------------------------------------------------------------------
+
+# Plain flop size to scan flop size, same threshold voltage
+set scan_swap            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Inputs that feed a synchronizer's first stage directly
+set async_inputs         {rst_core_n rst_apb_n}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_master         fakeregfile_128x64
+set macro_groups         {u_ib 4 north u_tracker 2 centre u_ob 4 south}
+set pair_centres         {north {0.30 0.70} centre {0.50} south {0.30 0.70}}
+set pin_channel          15.0
+set macro_grid           2.16
+set macro_halo_x         1.0
+set macro_halo_y         2.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each order file fills a span of its edge, given as fractions of the edge
+# length from the south or west end.
+set pin_files {
+  west_north  west   0.51  0.99
+  west_south  west   0.01  0.49
+  east_north  east   0.51  0.99
+  east_south  east   0.01  0.49
+  south       south  0.40  0.60
+}
+set pin_layers           {M4 M5 M6}
+set pin_length           {M4 0.240 M5 0.240 M6 0.320}
+
+# ----------------------------------------------------------------------------
+# M7 reservation
+# ----------------------------------------------------------------------------
+
+# A third of the M7 tracks is kept for wires of the top, in bands of 24 of
+# every 72 tracks. The die width is a whole number of band pitches.
+set m7_track_pitch       0.064
+set m7_band_pitch        4.608
+set m7_band_width        1.536
+set m7_band_start        1.520
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+set tap_distance         25
+set tap_cell             TAPCELL_ASAP7_75t_L
+
+set rail_width           0.018
+set m5_strap             {width 0.120 pitch 5.400 offset 0.300}
+set m6_strap             {width 0.288 pitch 5.400 offset 0.513}
+set m7_strap             {width 0.544 pitch 9.216}
+set m6_m7_cut_pitch      {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Routing and placement
+# ----------------------------------------------------------------------------
+
+set min_routing_layer    M2
+set max_routing_layer    M7
+set place_density        0.60
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Routability mode is left off to keep placement near the CI time, and
+# congestion is judged at global routing
+set place_timing_driven       1
+set place_routability_driven  0

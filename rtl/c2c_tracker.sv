@@ -1,0 +1,295 @@
+// ============================================================================
+// c2c_tracker.sv    Tracker macros, lookups and CompAck queue
+// ============================================================================
+
+module c2c_tracker
+  import c2c_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+
+  input  logic [NODEID_W-1:0] node_id,
+
+  // Allocation
+  input  logic                alloc_valid,
+  input  logic [ENTRY_W-1:0]  alloc_entry,
+  input  logic [LINE_W-1:0]   alloc_line,
+  input  logic [1:0]          alloc_kind,
+  input  logic                alloc_exp_comp_ack,
+  input  logic                alloc_ordered,
+  input  logic [NODEID_W-1:0] alloc_srcid,
+  input  logic [TXNID_W-1:0]  alloc_txnid,
+  input  logic [6:0]          alloc_opcode,
+
+  // Copy A lookup for dat_restore, result in the next cycle
+  input  logic                lookup_a_valid,
+  input  logic [ENTRY_W-1:0]  lookup_a_entry,
+  output logic                entry_a_valid,
+  output logic [NODEID_W-1:0] entry_a_srcid,
+  output logic [TXNID_W-1:0]  entry_a_txnid,
+  output logic [6:0]          entry_a_opcode,
+  output logic [1:0]          entry_a_kind,
+  output logic                entry_a_exp_comp_ack,
+
+  // Copy B lookup for rsp_restore, result in the next cycle
+  input  logic                lookup_b_valid,
+  input  logic [ENTRY_W-1:0]  lookup_b_entry,
+  output logic                entry_b_valid,
+  output logic [NODEID_W-1:0] entry_b_srcid,
+  output logic [TXNID_W-1:0]  entry_b_txnid,
+  output logic [LINE_W-1:0]   entry_b_line,
+  output logic [1:0]          entry_b_kind,
+  output logic                entry_b_exp_comp_ack,
+  output logic                entry_b_ordered,
+
+  // Completion events
+  input  logic                rsp_event_valid,
+  input  logic [ENTRY_W-1:0]  rsp_event_entry,
+  input  logic [4:0]          rsp_event_parts,
+
+  input  logic                beat_event_valid,
+  input  logic [ENTRY_W-1:0]  beat_event_entry,
+  input  logic                beat_event_second,
+  input  logic                beat_event_separate,
+  input  logic                beat_event_comp_ack,
+  input  logic [NODEID_W-1:0] beat_event_tgtid,
+  input  logic [TXNID_W-1:0]  beat_event_txnid,
+
+  input  logic                placed_event_valid,
+  input  logic [ENTRY_W-1:0]  placed_event_entry,
+  input  logic [3:0]          placed_event_parts,
+  input  logic                placed_event_comp_ack,
+  input  logic [NODEID_W-1:0] placed_event_tgtid,
+  input  logic [TXNID_W-1:0]  placed_event_txnid,
+
+  input  logic                data_event_valid,
+  input  logic [ENTRY_W-1:0]  data_event_entry,
+
+  // Frees to alloc
+  output logic [ENTRIES-1:0]  entry_release,
+  output logic [2:0]          entry_release_count,
+
+  // CompAck to TXRSP
+  output logic                comp_ack_out_valid,
+  output logic [RSP_W-1:0]    comp_ack_out_flit,
+  input  logic                comp_ack_out_ready,
+  output logic                comp_ack_room
+);
+
+  localparam int CAK_DEPTH = 16;
+
+  // link_tx may place up to six completions before the count shows them
+  localparam int CAK_ROOM_LIMIT = CAK_DEPTH - 6;
+
+  // Allocation register
+  logic                alloc_q_valid;
+  logic [ENTRY_W-1:0]  alloc_q_entry;
+  logic [1:0]          alloc_q_kind;
+  logic                alloc_q_ordered;
+  logic [31:0]         alloc_q_word_a;
+  logic [31:0]         alloc_q_word_b;
+  logic [63:0]         write_mask;
+  logic                alloc_clk;
+
+  // Lookups, the top bits of each half word are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]         read_data_a;
+  logic [63:0]         read_data_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                half_a;
+  logic                half_b;
+  logic [28:0]         word_a;
+  logic [28:0]         word_b;
+  logic [ENTRIES-1:0]  entry_valid;
+
+  // CompAck queue
+  logic [1:0]          comp_ack_valid;
+  logic [NODEID_W-1:0] comp_ack_tgtid [2];
+  logic [TXNID_W-1:0]  comp_ack_txnid [2];
+  logic [NODEID_W-1:0] cak_tgtid [CAK_DEPTH];
+  logic [TXNID_W-1:0]  cak_txnid [CAK_DEPTH];
+  logic [3:0]          cak_write_pointer;
+  logic [3:0]          cak_read_pointer;
+  logic [4:0]          cak_count;
+  logic [4:0]          cak_count_next;
+  logic                cak_pop;
+  logic [3:0]          cak_slot [2];
+
+  // --------------------------------------------------------------------------
+  // Allocation register
+  // --------------------------------------------------------------------------
+  // Both copies are written in the cycle after the allocation, well before a
+  // response can return from the mesh.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_q_valid <= 1'b0;
+    end else begin
+      alloc_q_valid <= alloc_valid;
+    end
+  end
+
+  c2c_clock_gate u_alloc_clock_gate (
+    .clk       (clk),
+    .enable    (alloc_valid),
+    .scan_en   (scan_en),
+    .gated_clk (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_q_entry  <= alloc_entry;
+    alloc_q_kind    <= alloc_kind;
+    alloc_q_ordered <= alloc_ordered;
+    alloc_q_word_a  <= {3'b000, alloc_exp_comp_ack, alloc_kind, alloc_opcode, alloc_txnid, alloc_srcid};
+    alloc_q_word_b  <= {3'b000, alloc_ordered, alloc_exp_comp_ack, alloc_kind, alloc_line, alloc_txnid, alloc_srcid};
+  end
+
+  assign write_mask = alloc_q_entry[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
+
+  // --------------------------------------------------------------------------
+  // Tracker macros
+  // --------------------------------------------------------------------------
+  c2c_sram_128x64 u_copy_a (
+    .clk           (clk),
+    .read_enable   (lookup_a_valid),
+    .read_address  (lookup_a_entry[7:1]),
+    .read_data     (read_data_a),
+    .write_enable  (alloc_q_valid),
+    .write_address (alloc_q_entry[7:1]),
+    .write_data    ({alloc_q_word_a, alloc_q_word_a}),
+    .write_mask    (write_mask)
+  );
+
+  c2c_sram_128x64 u_copy_b (
+    .clk           (clk),
+    .read_enable   (lookup_b_valid),
+    .read_address  (lookup_b_entry[7:1]),
+    .read_data     (read_data_b),
+    .write_enable  (alloc_q_valid),
+    .write_address (alloc_q_entry[7:1]),
+    .write_data    ({alloc_q_word_b, alloc_q_word_b}),
+    .write_mask    (write_mask)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lookups
+  // --------------------------------------------------------------------------
+  // The valid bit is read at the same edge as the macro, so both describe
+  // the entry as it was in the lookup cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_a_valid <= 1'b0;
+      entry_b_valid <= 1'b0;
+    end else begin
+      entry_a_valid <= lookup_a_valid && entry_valid[lookup_a_entry];
+      entry_b_valid <= lookup_b_valid && entry_valid[lookup_b_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_a_valid) begin
+      half_a <= lookup_a_entry[0];
+    end
+    if (lookup_b_valid) begin
+      half_b <= lookup_b_entry[0];
+    end
+  end
+
+  assign word_a = half_a ? read_data_a[60:32] : read_data_a[28:0];
+  assign word_b = half_b ? read_data_b[60:32] : read_data_b[28:0];
+
+  assign entry_a_srcid        = word_a[6:0];
+  assign entry_a_txnid        = word_a[18:7];
+  assign entry_a_opcode       = word_a[25:19];
+  assign entry_a_kind         = word_a[27:26];
+  assign entry_a_exp_comp_ack = word_a[28];
+
+  assign entry_b_srcid        = word_b[6:0];
+  assign entry_b_txnid        = word_b[18:7];
+  assign entry_b_line         = word_b[24:19];
+  assign entry_b_kind         = word_b[26:25];
+  assign entry_b_exp_comp_ack = word_b[27];
+  assign entry_b_ordered      = word_b[28];
+
+  // --------------------------------------------------------------------------
+  // Completion
+  // --------------------------------------------------------------------------
+  c2c_completion u_completion (
+    .clk                   (clk),
+    .rst                   (rst),
+    .alloc_valid           (alloc_q_valid),
+    .alloc_entry           (alloc_q_entry),
+    .alloc_kind            (alloc_q_kind),
+    .alloc_ordered         (alloc_q_ordered),
+    .rsp_event_valid       (rsp_event_valid),
+    .rsp_event_entry       (rsp_event_entry),
+    .rsp_event_parts       (rsp_event_parts),
+    .beat_event_valid      (beat_event_valid),
+    .beat_event_entry      (beat_event_entry),
+    .beat_event_second     (beat_event_second),
+    .beat_event_separate   (beat_event_separate),
+    .beat_event_comp_ack   (beat_event_comp_ack),
+    .beat_event_tgtid      (beat_event_tgtid),
+    .beat_event_txnid      (beat_event_txnid),
+    .placed_event_valid    (placed_event_valid),
+    .placed_event_entry    (placed_event_entry),
+    .placed_event_parts    (placed_event_parts),
+    .placed_event_comp_ack (placed_event_comp_ack),
+    .placed_event_tgtid    (placed_event_tgtid),
+    .placed_event_txnid    (placed_event_txnid),
+    .data_event_valid      (data_event_valid),
+    .data_event_entry      (data_event_entry),
+    .entry_valid           (entry_valid),
+    .entry_release         (entry_release),
+    .entry_release_count   (entry_release_count),
+    .comp_ack_valid        (comp_ack_valid),
+    .comp_ack_tgtid        (comp_ack_tgtid),
+    .comp_ack_txnid        (comp_ack_txnid)
+  );
+
+  // --------------------------------------------------------------------------
+  // CompAck queue
+  // --------------------------------------------------------------------------
+  // Up to two CompAcks are written per cycle, the beat's first
+  assign cak_slot[0] = cak_write_pointer;
+  assign cak_slot[1] = cak_write_pointer + 4'(comp_ack_valid[0]);
+
+  assign comp_ack_out_valid = cak_count != '0;
+  assign cak_pop            = comp_ack_out_valid && comp_ack_out_ready;
+
+  assign cak_count_next = cak_count + 5'(comp_ack_valid[0]) + 5'(comp_ack_valid[1]) - 5'(cak_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cak_write_pointer <= '0;
+      cak_read_pointer  <= '0;
+      cak_count         <= '0;
+      comp_ack_room     <= 1'b1;
+    end else begin
+      cak_write_pointer <= cak_write_pointer + 4'(comp_ack_valid[0]) + 4'(comp_ack_valid[1]);
+      cak_read_pointer  <= cak_read_pointer + 4'(cak_pop);
+      cak_count         <= cak_count_next;
+      comp_ack_room     <= cak_count_next <= 5'(CAK_ROOM_LIMIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < CAK_DEPTH; slot++) begin
+      for (int source = 0; source < 2; source++) begin
+        if (comp_ack_valid[source] && cak_slot[source] == 4'(slot)) begin
+          cak_tgtid[slot] <= comp_ack_tgtid[source];
+          cak_txnid[slot] <= comp_ack_txnid[source];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    comp_ack_out_flit = '0;
+    comp_ack_out_flit[RSP_TGTID_LSB +: NODEID_W] = cak_tgtid[cak_read_pointer];
+    comp_ack_out_flit[RSP_SRCID_LSB +: NODEID_W] = node_id;
+    comp_ack_out_flit[RSP_TXNID_LSB +: TXNID_W]  = cak_txnid[cak_read_pointer];
+    comp_ack_out_flit[RSP_OPCODE_LSB +: 5]       = RSP_COMPACK;
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+// ============================================================================
+// c2c_clock_gate.sv  Integrated clock gate
+// ============================================================================
+
+module c2c_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule

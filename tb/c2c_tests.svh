@@ -1,0 +1,1285 @@
+// ============================================================================
+// c2c_tests.svh     Runs of the gateway testbench
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Traffic settings
+// ----------------------------------------------------------------------------
+
+task automatic traffic_default();
+  remote.policy = 0;
+  remote.alternate = 0;
+  remote.gen_rate = 60;
+  remote.gen_limit = -1;
+  remote.gen_count = 0;
+  remote.mix_r = 40;
+  remote.mix_d = 20;
+  remote.mix_w = 40;
+  remote.max_out = 48;
+  remote.req_q_max = 4;
+  remote.wdata_delay_max = 4;
+  remote.snp_data_percent = 30;
+  remote.tx_limit = 8;
+  remote.tx_hold = 0;
+  remote.hold_link = 0;
+  remote.eca_percent = 50;
+  remote.order_percent = 40;
+  remote.snp_delay_min = 2;
+  remote.snp_delay_max = 8;
+  remote.default_opcodes();
+  home.lat_min = 0;
+  home.lat_max = 8;
+  home.rd_forms = 7'h7F;
+  home.wr_forms = 6'h3F;
+  home.data_gap_max = 2;
+  home.retry_first = 0;
+  home.retry_percent = 0;
+  home.hold_new = 0;
+  home.snoop_percent = 0;
+  home.snoop_after_ack_unique = 0;
+  home.wb_snoop_first = 0;
+  home.receipt_late_percent = 30;
+  home.alt_target_percent = 25;
+  home.grant_gap = -1;
+  home.retry_addrs.delete();
+  home.tx_target = '{8, 8, 8};
+  home.tx_hold = '{0, 0, 0};
+  home.rx_hold = '{0, 0, 0};
+endtask
+
+task automatic run_for(int n);
+  remote.gen_on = 1;
+  wait_cycles(n);
+endtask
+
+task automatic wait_for_remote(int limit);
+  int n = 0;
+  while (!remote.quiet() && n < limit) begin
+    @(posedge clk_core);
+    n++;
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// Latency, idle and with one container of back-pressure
+// ----------------------------------------------------------------------------
+
+int lat_in;
+int lat_out;
+int lat_out_dat;
+int lat_in_bp;
+int lat_out_bp;
+
+task automatic arm_probe();
+  probe_on = 1;
+  probe_rxdat = -1;
+  probe_rxrsp = -1;
+  probe_ltx_dat = -1;
+  probe_ltx_rsp = -1;
+endtask
+
+task automatic measure_latency();
+  rtxn_c t;
+  int in_rd;
+  int in_dl;
+  int out_dat;
+  int out_rsp;
+  traffic_default();
+  remote.order_percent = 0;
+  home.lat_min = 0;
+  home.lat_max = 0;
+  home.rd_forms = 7'b0000001;
+  home.data_gap_max = 0;
+  arm_probe();
+  t = remote.issue(OP_READNOSNP, 7'd1, remote.fresh_addr(), 0);
+  wait_for_remote(200);
+  in_rd = int'(txreq_at[t.r.addr] - remote.req_sent_at[t.r.addr]);
+  out_dat = int'(probe_ltx_dat - probe_rxdat);
+  arm_probe();
+  t = remote.issue(OP_CLEANSHARED, 7'd2, remote.fresh_addr(), 0);
+  wait_for_remote(200);
+  in_dl = int'(txreq_at[t.r.addr] - remote.req_sent_at[t.r.addr]);
+  out_rsp = int'(probe_ltx_rsp - probe_rxrsp);
+  probe_on = 0;
+  lat_in = in_rd > in_dl ? in_rd : in_dl;
+  lat_out = out_dat > out_rsp ? out_dat : out_rsp;
+  lat_out_dat = out_dat;
+  $display("latency: link_rx to TXREQ %0d and %0d cycles, RXDAT to link_tx %0d, RXRSP to link_tx %0d",
+           in_rd, in_dl, out_dat, out_rsp);
+  $display("FIGURE latency_in_cycles %0d", lat_in);
+  $display("FIGURE latency_out_cycles %0d", lat_out);
+  if (lat_in > 5 || lat_in < 1)
+    model.fail($sformatf("link_rx to TXREQ latency %0d cycles, limit 5", lat_in));
+  if (lat_out > 5 || lat_out < 1)
+    model.fail($sformatf("RXRSP or RXDAT to link_tx latency %0d cycles, limit 5", lat_out));
+endtask
+
+// Inbound: the measured request's container waits behind a container of two
+// requests. Outbound: the gateway has no link credit when the read data
+// arrives, and the credit comes back one cycle after the data could leave.
+task automatic measure_latency_bp();
+  rtxn_c t[3];
+  int n;
+  traffic_default();
+  remote.order_percent = 0;
+  home.lat_min = 0;
+  home.lat_max = 0;
+  home.rd_forms = 7'b0000001;
+  home.data_gap_max = 0;
+  arm_probe();
+  remote.layout_q = '{2, 1};
+  for (int k = 0; k < 3; k++)
+    t[k] = remote.issue(OP_READONCE, 7'(k), remote.fresh_addr(), 0);
+  wait_for_remote(200);
+  lat_in_bp = int'(txreq_at[t[2].r.addr] - remote.req_sent_at[t[2].r.addr]);
+  remote.layout_q.delete();
+
+  remote.tx_hold = 1;
+  wait_cycles(4);
+  for (int k = 0; k < remote.tx_limit; k++) begin
+    void'(home.send_snoop(7'd3, remote.fresh_addr(), 5'h01, cycle + k));
+  end
+  n = 0;
+  while ((home.sched.size() > 0 || model.snp_q.size() > 0) && n < 200) begin
+    @(posedge clk_core);
+    n++;
+  end
+  wait_for_remote(200);
+  wait_cycles(8);
+  arm_probe();
+  bp_release_delay = lat_out_dat;
+  void'(remote.issue(OP_READNOSNP, 7'd4, remote.fresh_addr(), 0));
+  wait_for_remote(300);
+  bp_release_delay = -1;
+  remote.tx_hold = 0;
+  lat_out_bp = int'(probe_ltx_dat - probe_rxdat);
+  probe_on = 0;
+  $display("FIGURE latency_in_bp_cycles %0d", lat_in_bp);
+  $display("FIGURE latency_out_bp_cycles %0d", lat_out_bp);
+endtask
+
+// ----------------------------------------------------------------------------
+// workload: both directions full
+// ----------------------------------------------------------------------------
+
+// Every container on link_rx carries one request and one write data beat.
+// Requests alternate between a write and a read, so two beats of write data
+// arrive per two requests and the inbound data flit rate is one per cycle.
+// Each read returns two CompData beats, one outbound data flit per cycle.
+// Each write brings one gateway DBIDResp and one restored Comp (the home node
+// answers with CompDBIDResp), one single-slot flit per cycle. A container
+// with read data carries exactly one single-slot flit, so both outbound
+// figures can reach 1.0. The home node answers with a fixed latency so that
+// RXDAT carries exactly one beat per cycle.
+task automatic test_workload();
+  real f_req;
+  real f_dat;
+  real f_msg;
+  real f_odat;
+  max_cycles = 9000;
+  reset_all();
+  remote.order_percent = 0;
+  measure_latency();
+  measure_latency_bp();
+  drain();
+
+  traffic_default();
+  remote.policy = 1;
+  remote.alternate = 1;
+  remote.gen_rate = 100;
+  remote.max_out = 240;
+  remote.req_q_max = 8;
+  remote.wdata_delay_max = 0;
+  remote.tx_limit = 8;
+  remote.eca_percent = 50;
+  remote.order_percent = 0;
+  home.lat_min = 2;
+  home.lat_max = 2;
+  home.rd_forms = 7'b0000001;
+  home.wr_forms = 6'b000001;
+  home.data_gap_max = 0;
+  home.alt_target_percent = 0;
+  run_for(400);
+  window_on = 1;
+  wait_cycles(2400);
+  window_on = 0;
+  f_req = real'(win_txreq) / real'(win_cycles);
+  f_dat = real'(win_txdat) / real'(win_cycles);
+  f_msg = real'(win_msg) / real'(win_cycles);
+  f_odat = real'(win_dat) / real'(win_cycles);
+  $display("window of %0d cycles: %0d containers received, %0d with a request and a data flit",
+           win_cycles, win_rx, win_rx_pairs);
+  $display("FIGURE inbound_req_per_cycle %0.4f", f_req);
+  $display("FIGURE inbound_dat_per_cycle %0.4f", f_dat);
+  $display("FIGURE outbound_msg_per_cycle %0.4f", f_msg);
+  $display("FIGURE outbound_dat_per_cycle %0.4f", f_odat);
+  if (win_rx_pairs != win_rx)
+    model.fail("the link layer did not offer a request and a data flit in every container of the window");
+  if (f_req < 0.99) model.fail($sformatf("inbound_req_per_cycle %0.4f below 0.99", f_req));
+  if (f_dat < 0.99) model.fail($sformatf("inbound_dat_per_cycle %0.4f below 0.99", f_dat));
+  if (f_msg < 0.99) model.fail($sformatf("outbound_msg_per_cycle %0.4f below 0.99", f_msg));
+  if (f_odat < 0.99) model.fail($sformatf("outbound_dat_per_cycle %0.4f below 0.99", f_odat));
+  drain();
+  check_idle_registers();
+  $display("FIGURE cycles %0d", cycle);
+endtask
+
+// ----------------------------------------------------------------------------
+// forms: every response form and order, back-to-back allocation
+// ----------------------------------------------------------------------------
+
+task automatic test_forms();
+  longint first;
+  longint last;
+  int accepted;
+  bit [51:0] burst[$];
+  max_cycles = 16000;
+  reset_all();
+
+  // Every form at random latencies and gaps
+  traffic_default();
+  remote.gen_rate = 70;
+  remote.wdata_delay_max = 16;
+  home.lat_min = 0;
+  home.lat_max = 10;
+  home.data_gap_max = 3;
+  run_for(1600);
+  drain();
+
+  // DataSepResp and RespSepData in every order under back-to-back allocation
+  traffic_default();
+  remote.policy = 1;
+  remote.gen_rate = 100;
+  remote.mix_r = 100;
+  remote.mix_d = 0;
+  remote.mix_w = 0;
+  remote.max_out = 64;
+  remote.req_q_max = 8;
+  home.rd_forms = 7'b0111110;
+  home.lat_min = 0;
+  home.lat_max = 2;
+  home.data_gap_max = 1;
+  run_for(800);
+  drain();
+
+  // Fill most of the tracker, then free entries from the lowest index
+  // upwards while a burst of requests arrives one per cycle. The freed
+  // entries lie below the ones that the allocator has prepared.
+  traffic_default();
+  remote.policy = 2;
+  remote.gen_rate = 100;
+  remote.mix_r = 100;
+  remote.mix_d = 0;
+  remote.mix_w = 0;
+  remote.max_out = 400;
+  remote.req_q_max = 8;
+  remote.gen_limit = 200;
+  home.hold_new = 1;
+  home.rd_forms = 7'b0000001;
+  run_for(300);
+  if (model.n_entries != 200)
+    model.fail($sformatf("tracker holds %0d entries before the burst, expected 200", model.n_entries));
+  apb_check(REG_STATUS, 1);
+  home.hold_new = 0;
+  alloc_below = 0;
+  probe_on = 1;
+  remote.issued.delete();
+  remote.gen_limit = 200 + 96;
+  for (int e = 0; e < 200; e++) begin
+    home.release_entries(e, e);
+    @(posedge clk_core);
+  end
+  probe_on = 0;
+  first = -1;
+  last = -1;
+  accepted = 0;
+  foreach (remote.issued[k])
+    if (txreq_at.exists(remote.issued[k])) begin
+      longint at = txreq_at[remote.issued[k]];
+      if (first < 0 || at < first) first = at;
+      if (at > last) last = at;
+      accepted++;
+    end
+  $display("burst: %0d requests on TXREQ in %0d cycles, %0d allocations below the one before",
+           accepted, last - first + 1, alloc_below);
+  if (accepted < 96 || real'(accepted) / real'(last - first + 1) < 0.95)
+    model.fail($sformatf("back-to-back allocation gave %0d requests in %0d cycles", accepted, last - first + 1));
+  if (alloc_below == 0)
+    model.fail("no allocation took an entry below the one before it");
+  drain();
+
+  // Two requests in one container, and two to one address
+  traffic_default();
+  remote.layout_q = '{2, 4, 2};
+  begin
+    bit [51:0] a = remote.fresh_addr();
+    void'(remote.issue(OP_READSHARED, 7'd1, a));
+    void'(remote.issue(OP_READSHARED, 7'd1, a | 52'h20));
+    void'(remote.issue(OP_WRITEUNIQUEFULL, 7'd2, a | 52'h10));
+    void'(remote.issue(OP_READONCE, 7'd2, a | 52'h30));
+    void'(remote.issue(OP_CLEANSHARED, 7'd2, a | 52'h08));
+    void'(remote.issue(OP_WRITEBACKFULL, 7'd2, a | 52'h18));
+    void'(remote.issue(OP_MAKEUNIQUE, 7'd5, a | 52'h28));
+    void'(remote.issue(OP_READUNIQUE, 7'd5, a | 52'h38));
+  end
+  wait_for_remote(400);
+  remote.layout_q.delete();
+  drain();
+
+  need("rsd_before_data");
+  need("rsd_between_data");
+  need("rsd_after_data");
+  need("rsd_same_cycle_as_data");
+  need("compdbidresp");
+  need("dbid_before_write_data");
+  need("dbid_after_write_data");
+  need("comp_before_dbidresp");
+  need("readreceipt");
+  need("compack", 50);
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// retry: tracker and write lines exhausted, home nodes that retry
+// ----------------------------------------------------------------------------
+
+task automatic test_retry();
+  max_cycles = 24000;
+  reset_all();
+
+  // Both resources exhausted, both retry classes
+  traffic_default();
+  remote.gen_rate = 100;
+  remote.mix_r = 45;
+  remote.mix_d = 15;
+  remote.mix_w = 40;
+  remote.max_out = 420;
+  remote.req_q_max = 8;
+  home.hold_new = 1;
+  home.lat_min = 0;
+  home.lat_max = 30;
+  run_for(900);
+  remote.gen_on = 0;
+  wait_cycles(300);
+  $display("held: %0d entries and %0d write lines in use, retries %0d/%0d, grants %0d/%0d",
+           model.n_entries, model.n_lines, model.own_retry[0], model.own_retry[1],
+           model.own_grant[0], model.own_grant[1]);
+  apb_check(REG_STATUS, 1);
+  apb_check(REG_CREDITS, 1);
+  apb_check(REG_RETRY_WAIT1, 1);
+  home.release_all();
+  drain(12000);
+
+  // Every first request retried by its home node, with tracker pressure
+  traffic_default();
+  remote.gen_rate = 90;
+  remote.max_out = 300;
+  remote.req_q_max = 8;
+  home.retry_first = 1;
+  home.lat_min = 0;
+  home.lat_max = 12;
+  for (int k = 0; k < 3; k++) begin
+    home.hold_new = 1;
+    run_for(350);
+    home.release_all();
+    run_for(250);
+  end
+  drain(12000);
+
+  need("gateway_retry_class0");
+  need("gateway_retry_class1");
+  need("gateway_grant_type0");
+  need("gateway_grant_type1");
+  need("home_retryack", 20);
+  need("home_retry_restored", 20);
+  need("home_grant_passed", 20);
+  need("resend_gateway_credit", 10);
+  need("resend_home_credit", 20);
+  need("tracker_full");
+  need("write_lines_full");
+  need("credits_nonzero_exact");
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// snoop: completion and snoop order, write-backs against snoops
+// ----------------------------------------------------------------------------
+
+task automatic test_snoop();
+  max_cycles = 16000;
+  reset_all();
+
+  // CleanUnique against a snoop for the same line, at full outbound rate
+  traffic_default();
+  remote.policy = 1;
+  remote.gen_rate = 100;
+  remote.mix_r = 70;
+  remote.mix_d = 30;
+  remote.mix_w = 0;
+  remote.opcodes_d = '{OP_CLEANUNIQUE, OP_MAKEUNIQUE};
+  remote.opcodes_r = '{OP_READUNIQUE, OP_READNOSNP, OP_READSHARED};
+  remote.max_out = 96;
+  remote.req_q_max = 8;
+  home.lat_min = 1;
+  home.lat_max = 3;
+  home.rd_forms = 7'b0000001;
+  home.data_gap_max = 0;
+  home.snoop_after_ack_unique = 1;
+  run_for(1500);
+  drain();
+  need("snoop_after_completion", 100);
+
+  // Write-backs that the home nodes hold behind a snoop to the same line
+  // while the inbound buffer is full of their data
+  traffic_default();
+  remote.gen_rate = 100;
+  remote.mix_r = 10;
+  remote.mix_d = 0;
+  remote.mix_w = 90;
+  remote.opcodes_w = '{OP_WRITEBACKFULL, OP_WRITEBACKPTL, OP_WRITECLEANFULL, OP_WRITEEVICTFULL, OP_WRITEUNIQUEFULL};
+  remote.max_out = 200;
+  remote.req_q_max = 8;
+  remote.snp_data_percent = 100;
+  remote.snp_delay_min = 20;
+  remote.snp_delay_max = 60;
+  home.wb_snoop_first = 1;
+  home.lat_min = 10;
+  home.lat_max = 40;
+  run_for(2000);
+  drain(8000);
+  if (model.count("write_lines_exhausted") + model.count("write_lines_full") == 0)
+    model.fail("case not reached: write lines never exhausted behind snoops");
+  need("snoop_data_sent", 100);
+
+  // Random snoops with and without data among mixed traffic
+  traffic_default();
+  home.snoop_percent = 25;
+  run_for(1500);
+  drain();
+  need("snoop_response_sent", 50);
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// starve: every channel without credits in turn
+// ----------------------------------------------------------------------------
+
+task automatic test_starve();
+  max_cycles = 12000;
+  reset_all();
+  traffic_default();
+  remote.gen_rate = 80;
+  remote.max_out = 96;
+  home.snoop_percent = 15;
+  run_for(300);
+  for (int step = 0; step < 5; step++) begin
+    case (step)
+      0: begin
+        remote.tx_hold = 1;
+        remote.max_out = 300;
+        remote.mix_r = 100;
+        remote.mix_d = 0;
+        remote.mix_w = 0;
+      end
+      1: home.tx_hold[0] = 1;
+      2: begin
+        home.tx_hold[1] = 1;
+        remote.mix_r = 90;
+        remote.mix_w = 0;
+        remote.eca_percent = 100;
+        remote.max_out = 200;
+      end
+      3: home.tx_hold[2] = 1;
+      default: begin
+        remote.tx_hold = 1;
+        home.tx_hold = '{1, 1, 1};
+      end
+    endcase
+    run_for(400);
+    remote.tx_hold = 0;
+    remote.max_out = 96;
+    remote.mix_r = 40;
+    remote.mix_d = 20;
+    remote.mix_w = 40;
+    remote.eca_percent = 50;
+    home.tx_hold = '{0, 0, 0};
+    run_for(300);
+  end
+  drain();
+  need_starve("link_tx");
+  need_starve("txreq");
+  need_starve("txrsp");
+  need_starve("txdat");
+  need_starve("link_rx");
+  need_starve("rxrsp");
+  need_starve("rxdat");
+  need_starve("rxsnp");
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// regs: register map, node map and CTRL writes during traffic
+// ----------------------------------------------------------------------------
+
+task automatic test_regs();
+  bit [31:0] d;
+  max_cycles = 30000;
+  reset_all();
+
+  // Reset values
+  foreach (reg_list[i])
+    apb_check(reg_list[i], 1);
+  for (int i = 0; i < 64; i += 9)
+    apb_check(REG_NODE_MAP + 12'(4 * i), 1);
+  apb_check(REG_NODE_MAP + 12'h0FC, 1);
+
+  // Read and write
+  apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFF5);
+  apb_check(REG_IRQ_ENABLE);
+  apb_write(REG_IRQ_ENABLE, 32'h0000_0000);
+  apb_check(REG_IRQ_ENABLE);
+  for (int i = 0; i < 64; i++)
+    apb_write(REG_NODE_MAP + 12'(4 * i), 32'hFFFF_FF00 | 32'((i * 37 + 11) % 120));
+  for (int i = 0; i < 64; i++)
+    apb_check(REG_NODE_MAP + 12'(4 * i));
+
+  // Byte strobes, read-only and unmapped addresses
+  apb_write(REG_CTRL, 32'h1234_5542, 4'b0010);
+  apb_check(REG_CTRL);
+  apb_write(REG_CTRL, 32'h0000_7F40, 4'b0011);
+  apb_check(REG_CTRL);
+  apb_write(REG_NODE_MAP + 12'h014, 32'h0000_0033, 4'b0000);
+  apb_check(REG_NODE_MAP + 12'h014);
+  apb_write(REG_NODE_MAP + 12'h018, 32'h0000_3300, 4'b1110);
+  apb_check(REG_NODE_MAP + 12'h018);
+  apb_write(REG_STATUS, 32'hFFFF_FFFF);
+  apb_write(REG_CREDITS, 32'hFFFF_FFFF);
+  apb_write(REG_RETRY_WAIT1, 32'hFFFF_FFFF);
+  apb_check(REG_STATUS, 1);
+  apb_check(REG_CREDITS, 1);
+  apb_check(REG_RETRY_WAIT1, 1);
+  foreach (unmapped_list[i]) begin
+    apb_write(unmapped_list[i], 32'hFFFF_FFFF);
+    apb_check(unmapped_list[i]);
+  end
+  foreach (reg_list[i])
+    apb_check(reg_list[i], 1);
+
+  // Node map and CTRL writes while snoops and responses are in flight
+  traffic_default();
+  remote.gen_rate = 70;
+  remote.snp_delay_min = 1;
+  remote.snp_delay_max = 4;
+  home.snoop_percent = 30;
+  remote.gen_on = 1;
+  for (int round = 0; round < 6; round++) begin
+    for (int h = 0; h < 8; h++)
+      apb_write(REG_NODE_MAP + 12'(4 * h), 32'(round[0] ? 8'h50 + 8'(h) : 8'h60 + 8'(h)));
+    apb_check(REG_STATUS);
+    apb_write(REG_CTRL, round[0] ? 32'h0000_7F40 : 32'h0000_7E41);
+    if (!round[0])
+      remote.gw_ids.push_back(7'h7E);
+  end
+  apb_write(REG_CTRL, 32'h0000_7F40);
+  drain();
+  apb_read(REG_ERR_STATUS, d);
+  apb_write(REG_ERR_STATUS, 32'h1F);
+  model.err = 0;
+  model.err_maybe = 0;
+  need("snoop_response_sent", 20);
+  check_idle_registers();
+endtask
+
+bit [11:0] reg_list[$] = '{REG_CTRL, REG_STATUS, REG_ERR_STATUS, REG_IRQ_ENABLE, REG_CREDITS, REG_RETRY_WAIT1};
+bit [11:0] unmapped_list[$] = '{12'h018, 12'h01C, 12'h0FC, 12'h200, 12'h204, 12'h7FC, 12'hFFC};
+
+// ----------------------------------------------------------------------------
+// errors: every error flag and the interrupt
+// ----------------------------------------------------------------------------
+
+task automatic inject(cont_t c);
+  remote.raw_q.push_back(c);
+  wait_cycles(40);
+endtask
+
+task automatic expect_flag(int b);
+  bit [31:0] d;
+  wait_cycles(60);
+  apb_read(REG_ERR_STATUS, d);
+  if (!d[b])
+    model.fail($sformatf("ERR_STATUS bit %0d not set after its event", b));
+  wait_cycles(150);
+  if (!apb_irq && model.irq_en[b])
+    model.fail($sformatf("apb_irq not raised for ERR_STATUS bit %0d", b));
+  apb_write(REG_ERR_STATUS, 32'(1) << b);
+  wait_cycles(150);
+  apb_check(REG_ERR_STATUS);
+endtask
+
+task automatic test_errors();
+  cont_t c;
+  req_t r;
+  rsp_t s;
+  dat_t d;
+  rtxn_c t;
+  max_cycles = 30000;
+  reset_all();
+  traffic_default();
+  apb_write(REG_IRQ_ENABLE, 32'h0000_001F);
+
+  // LINK_SLOT: illegal type, SNP slot, data in slot 2 and slot 3
+  c = '0;
+  c[3:0] = 4'd9;
+  inject(c);
+  expect_flag(ERR_LINK_SLOT);
+  c = '0;
+  put_snp(c, 1, '{qos: 0, srcid: 1, txnid: 5, fwdnid: 0, fwdtxnid: 0, opcode: 1, addr: 0, ns: 0,
+                  donotgotosd: 0, rettosrc: 0});
+  inject(c);
+  expect_flag(ERR_LINK_SLOT);
+  c = '0;
+  c[SLOT_W*2 +: 4] = SLOT_DAT;
+  inject(c);
+  expect_flag(ERR_LINK_SLOT);
+  c = '0;
+  c[SLOT_W*3 +: 4] = SLOT_DAT;
+  t = remote.issue(OP_READONCE, 7'd3, remote.fresh_addr(), 0);
+  void'(remote.req_q.pop_back());
+  put_req(c, 0, t.r, 0);
+  inject(c);
+  expect_flag(ERR_LINK_SLOT);
+  wait_for_remote(300);
+
+  // LINK_OP: request, response and data opcodes the gateway does not carry
+  r = t.r;
+  r.opcode = 7'h3F;
+  c = '0;
+  put_req(c, 2, r, 0);
+  inject(c);
+  expect_flag(ERR_LINK_OP);
+  s = '{qos: 0, tgtid: 7'd1, srcid: 7'h5F, txnid: 12'h10, opcode: RSP_COMPACK, resperr: 0, resp: 0,
+        fwdstate: 0, dbid: 0, pcrdtype: 0};
+  c = '0;
+  put_rsp(c, 0, s);
+  inject(c);
+  expect_flag(ERR_LINK_OP);
+  d = t.wd[0];
+  d.opcode = DAT_COMPDATA;
+  c = '0;
+  put_dat(c, 1, d);
+  inject(c);
+  expect_flag(ERR_LINK_OP);
+
+  // MAP_MISS: snoop response and snoop data to a link ID not in the map
+  s.opcode = RSP_SNPRESP;
+  s.tgtid = 7'h70;
+  c = '0;
+  put_rsp(c, 3, s);
+  inject(c);
+  expect_flag(ERR_MAP_MISS);
+  d.opcode = DAT_SNPRESPDATA;
+  d.tgtid = 7'h71;
+  c = '0;
+  put_dat(c, 0, d);
+  inject(c);
+  expect_flag(ERR_MAP_MISS);
+
+  // WDATA_LINE: a line above 55, a free line, and a beat already received
+  d.opcode = DAT_NONCOPYBACKWRDATA;
+  d.txnid = 12'd60;
+  d.dataid = 0;
+  c = '0;
+  put_dat(c, 0, d);
+  inject(c);
+  expect_flag(ERR_WDATA_LINE);
+  d.txnid = 12'd17;
+  c = '0;
+  put_dat(c, 1, d);
+  inject(c);
+  expect_flag(ERR_WDATA_LINE);
+  home.hold_new = 1;
+  t = remote.issue(OP_WRITEUNIQUEFULL, 7'd2, remote.fresh_addr());
+  wait_cycles(60);
+  if (!t.got_dbid || t.sent_beats != 2)
+    model.fail("write for the duplicate beat case did not get its data out");
+  d = t.wd[0];
+  d.txnid = t.line;
+  d.data = ~d.data;
+  c = '0;
+  put_dat(c, 0, d);
+  inject(c);
+  expect_flag(ERR_WDATA_LINE);
+  home.release_all();
+  wait_for_remote(300);
+
+  // MESH_OP: response or data that does not fit the entry's kind
+  home.hold_new = 1;
+  t = remote.issue(OP_READSHARED, 7'd1, remote.fresh_addr(), 1);
+  void'(remote.issue(OP_WRITENOSNPFULL, 7'd1, remote.fresh_addr()));
+  void'(remote.issue(OP_CLEANINVALID, 7'd1, remote.fresh_addr(), 0));
+  wait_cycles(40);
+  foreach (home.by_dbid[k]) begin
+    htxn_c h = home.by_dbid[k];
+    rsp_t bad;
+    dat_t badd;
+    snp_t none;
+    bad = '{qos: 0, tgtid: h.q.srcid, srcid: h.home, txnid: 12'(h.entry), opcode: RSP_COMP,
+            resperr: 0, resp: 0, fwdstate: 0, dbid: 0, pcrdtype: 0};
+    if (h.kind == KIND_R)
+      home.add(cycle, CH_RSP, null, bad, badd, none);
+    else if (h.kind == KIND_D) begin
+      bad.opcode = RSP_DBIDRESP;
+      home.add(cycle, CH_RSP, null, bad, badd, none);
+      bad.opcode = RSP_SNPRESP;
+      home.add(cycle + 1, CH_RSP, null, bad, badd, none);
+    end else begin
+      bad.opcode = RSP_RESPSEPDATA;
+      home.add(cycle, CH_RSP, null, bad, badd, none);
+      badd = t.wd[0];
+      badd.txnid = 12'(h.entry);
+      badd.opcode = DAT_COMPDATA;
+      home.add(cycle, CH_DAT, null, bad, badd, none);
+      badd.opcode = DAT_COPYBACKWRDATA;
+      home.add(cycle + 1, CH_DAT, null, bad, badd, none);
+    end
+  end
+  expect_flag(ERR_MESH_OP);
+  home.release_all();
+  wait_for_remote(300);
+
+  // Dropped without a flag: unallocated entries and TxnID above 255
+  begin
+    rsp_t bad;
+    dat_t badd;
+    snp_t none;
+    bit [31:0] v;
+    bad = '{qos: 0, tgtid: 7'h40, srcid: 7'd2, txnid: 12'd77, opcode: RSP_COMP, resperr: 0, resp: 0,
+            fwdstate: 0, dbid: 0, pcrdtype: 0};
+    home.add(cycle, CH_RSP, null, bad, badd, none);
+    bad.txnid = 12'h301;
+    home.add(cycle + 1, CH_RSP, null, bad, badd, none);
+    badd = t.wd[1];
+    badd.opcode = DAT_COMPDATA;
+    badd.txnid = 12'd91;
+    home.add(cycle, CH_DAT, null, bad, badd, none);
+    badd.txnid = 12'h405;
+    home.add(cycle + 1, CH_DAT, null, bad, badd, none);
+    wait_cycles(200);
+    apb_read(REG_ERR_STATUS, v);
+    apb_check(REG_STATUS, 1);
+  end
+
+  // A flag without its enable raises no interrupt
+  apb_write(REG_IRQ_ENABLE, 32'h0000_001E);
+  c = '0;
+  c[SLOT_W +: 4] = 4'd15;
+  inject(c);
+  wait_cycles(300);
+  apb_check(REG_ERR_STATUS);
+  if (apb_irq)
+    model.fail("apb_irq raised for a flag whose enable is 0");
+  apb_write(REG_IRQ_ENABLE, 32'h0000_001F);
+  wait_cycles(300);
+  if (!apb_irq)
+    model.fail("apb_irq not raised when the enable of a set flag is written");
+  apb_write(REG_ERR_STATUS, 32'h0000_001F);
+  wait_cycles(200);
+
+  // Traffic still flows after the errors
+  remote.gen_limit = remote.gen_count + 200;
+  run_for(600);
+  drain();
+  need("irq_seen");
+  need("rxrsp_unallocated_dropped", 2);
+  need("rxdat_unallocated_dropped", 2);
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// core_reset: rst_core_n alone in mid-traffic
+// ----------------------------------------------------------------------------
+
+// An APB access around a core reset. PSLVERR and PRDATA 0 are required from
+// three clk_apb cycles after the reset falls until the core leaves reset, a
+// normal answer from three clk_apb cycles after that, and either between.
+task automatic apb_read_around_reset(input bit [11:0] addr, output bit normal);
+  bit [31:0] d;
+  bit e;
+  realtime start;
+  realtime done;
+  longint t0 = cycle;
+  start = $realtime;
+  apb_xfer(0, addr, 0, 0, d, e);
+  done = $realtime;
+  normal = 0;
+  if (core_in_reset && done > core_assert_time + 30.0) begin
+    if (!e || d != 0)
+      model.fail($sformatf("APB read of %03h during core reset gave PSLVERR %0d PRDATA %08h", addr, e, d));
+    else
+      model.hit("pslverr_in_core_reset");
+  end else if (!core_in_reset && start > core_release_time + 30.0) begin
+    model.apb_read_check(addr, d, e, 0, t0, cycle);
+    normal = 1;
+  end else if (!e)
+    model.apb_read_check(addr, d, e, 0, t0, cycle);
+endtask
+
+task automatic core_reset_pulse(real offset, int hold_cycles);
+  bit normal;
+  bit [31:0] r;
+  bit e;
+  @(posedge clk_core);
+  #(offset) rst_core_n = 0;
+  fork
+    begin
+      wait_cycles(2);
+      apb_read_around_reset(REG_CTRL, normal);
+      apb_xfer(1, REG_NODE_MAP + 12'h00C, 32'h0000_0055, 4'hF, r, e, 0);
+      if (!e && core_in_reset)
+        model.fail("APB write during core reset completed without PSLVERR");
+    end
+    begin
+      wait_cycles(hold_cycles);
+    end
+  join
+  @(posedge clk_core);
+  #(offset) rst_core_n = 1;
+  wait (!core_in_reset);
+  apb_read_around_reset(REG_CTRL, normal);
+  wait_until_links_up();
+  apb_check(REG_NODE_MAP + 12'h00C);
+  apb_check(REG_CTRL);
+  apb_check(REG_STATUS);
+endtask
+
+task automatic test_core_reset();
+  max_cycles = 16000;
+  reset_all();
+  traffic_default();
+  remote.gen_rate = 90;
+  remote.max_out = 120;
+  home.snoop_percent = 10;
+  home.retry_percent = 5;
+  run_for(500);
+  apb_write(REG_NODE_MAP + 12'h00C, 32'h0000_0033);
+  apb_write(REG_IRQ_ENABLE, 32'h0000_0003);
+  core_reset_pulse(0.3, 8);
+  if (remote.containers == 0)
+    model.fail("no container sent after the core reset");
+  home.tx_target = '{1, 2, 1};
+  remote.tx_limit = 2;
+  run_for(600);
+  home.tx_target = '{8, 8, 8};
+  remote.tx_limit = 8;
+  home.hold_new = 1;
+  run_for(200);
+  core_reset_pulse(0.61, 30);
+  home.tx_target = '{2, 1, 1};
+  remote.tx_limit = 1;
+  run_for(600);
+  home.tx_target = '{8, 8, 8};
+  core_reset_pulse(0.45, 5);
+  run_for(400);
+  drain();
+  need("pslverr_in_core_reset", 3);
+  need("first_credit_in_time", 4);
+  need("rx_depth_learnt", 4);
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// apb_reset: rst_apb_n alone in mid-traffic
+// ----------------------------------------------------------------------------
+
+// Returns at the clk_apb edge at which the APB domain leaves reset, so an
+// access started at once begins in the first cycle after the reset
+task automatic apb_reset_pulse(int hold);
+  @(posedge clk_apb);
+  #1.3 rst_apb_n = 0;
+  repeat (hold) @(posedge clk_apb);
+  #2.9 rst_apb_n = 1;
+  repeat (3) @(posedge clk_apb);
+endtask
+
+task automatic test_apb_reset();
+  bit [31:0] d;
+  bit e;
+  int waits;
+  max_cycles = 20000;
+  reset_all();
+  traffic_default();
+  remote.gen_rate = 80;
+  remote.homes = '{7'd0, 7'd1, 7'd2, 7'd3, 7'd4, 7'd5, 7'd6, 7'd7};
+  home.snoop_percent = 10;
+  remote.gen_on = 1;
+  wait_cycles(300);
+
+  // A write that waits through the reset proceeds when it ends
+  @(posedge clk_apb);
+  apb_psel <= 1;
+  apb_penable <= 0;
+  apb_pwrite <= 1;
+  apb_paddr <= REG_NODE_MAP + 12'h024;
+  apb_pwdata <= 32'h0000_0035;
+  apb_pstrb <= 4'hF;
+  model.apb_write_begin(REG_NODE_MAP + 12'h024, 32'h0000_0035, 4'hF, cycle);
+  @(posedge clk_apb);
+  apb_penable <= 1;
+  #0.7 rst_apb_n = 0;
+  repeat (5) @(posedge clk_apb);
+  #2.3 rst_apb_n = 1;
+  waits = 0;
+  do begin
+    @(posedge clk_apb);
+    waits++;
+  end while (apb_pready !== 1'b1 && waits < 200);
+  e = apb_pslverr;
+  apb_psel <= 0;
+  apb_penable <= 0;
+  model.apb_write_end(cycle);
+  if (waits >= 200 || e)
+    model.fail("APB write waiting through an APB reset did not complete normally");
+  apb_check(REG_NODE_MAP + 12'h024);
+
+  // A write abandoned in the reset lands whole or not at all
+  @(posedge clk_apb);
+  apb_psel <= 1;
+  apb_penable <= 0;
+  apb_pwrite <= 1;
+  apb_paddr <= REG_NODE_MAP + 12'h028;
+  apb_pwdata <= 32'h0000_0056;
+  apb_pstrb <= 4'hF;
+  @(posedge clk_apb);
+  apb_penable <= 1;
+  @(posedge clk_apb);
+  #0.4 rst_apb_n = 0;
+  apb_psel <= 0;
+  apb_penable <= 0;
+  apb_pwdata <= '0;
+  repeat (4) @(posedge clk_apb);
+  #4.1 rst_apb_n = 1;
+  wait (!apb_in_reset);
+  apb_xfer(0, REG_NODE_MAP + 12'h028, 0, 0, d, e);
+  if (e || !(d inside {32'h0000_000A, 32'h0000_0056}))
+    model.fail($sformatf("NODE_MAP[10] reads %08h after a write cut by the APB reset", d));
+  model.apb_write_begin(REG_NODE_MAP + 12'h028, d, 4'hF, cycle);
+  model.apb_write_end(cycle);
+
+  // An access in the first cycle after the reset, with no access waiting
+  apb_reset_pulse(6);
+  apb_check(REG_CTRL, 0, 1);
+  apb_check(REG_NODE_MAP + 12'h024);
+
+  // The interrupt is 0 in the reset and returns after it
+  apb_write(REG_IRQ_ENABLE, 32'h0000_0002);
+  begin
+    cont_t c = '0;
+    req_t r;
+    r = '{qos: 0, tgtid: 1, srcid: 7'h51, txnid: 1, opcode: 7'h3E, size: 6, addr: 0, ns: 0, allowretry: 1,
+          order: 0, pcrdtype: 0, memattr: 0, snpattr: 0, expcompack: 0, excl: 0};
+    put_req(c, 0, r, 0);
+    remote.raw_q.push_back(c);
+  end
+  wait_cycles(300);
+  if (!apb_irq)
+    model.fail("apb_irq not raised for LINK_OP");
+  apb_reset_pulse(8);
+  wait_cycles(300);
+  if (!apb_irq)
+    model.fail("apb_irq not raised again after the APB reset");
+  apb_write(REG_ERR_STATUS, 32'h0000_0002);
+  wait_cycles(200);
+  if (apb_irq)
+    model.fail("apb_irq still raised after the flag was cleared");
+
+  // Resets in a row while the core keeps running
+  for (int k = 0; k < 3; k++) begin
+    apb_reset_pulse(4 + k);
+    apb_check(REG_STATUS, 0, 1);
+  end
+  drain();
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// directed: short cases, one per hazard
+// ----------------------------------------------------------------------------
+
+// Each case is a few transactions with the response order fixed
+task automatic directed_case(string name, int rd_form, int wr_form, bit [6:0] op, int lat, int gap,
+                             bit snoop_after = 0, bit retry = 0);
+  traffic_default();
+  home.snoop_after_ack_unique = snoop_after;
+  home.retry_first = retry;
+  home.rd_forms = 7'(1 << rd_form);
+  home.wr_forms = 6'(1 << wr_form);
+  home.lat_min = lat;
+  home.lat_max = lat;
+  home.data_gap_max = gap;
+  remote.wdata_delay_max = 0;
+  for (int k = 0; k < 6; k++)
+    void'(remote.issue(op, 7'(k), remote.fresh_addr()));
+  finish_case(name, 600);
+endtask
+
+task automatic finish_case(string name, int limit);
+  wait_for_remote(limit);
+  if (!remote.quiet())
+    model.fail($sformatf("directed case %s did not finish", name));
+  else
+    model.hit("directed_case_done");
+endtask
+
+// RespSepData held behind other restored responses while the read's beats
+// leave. The entry may only be freed, and CompAck sent, once the
+// RespSepData is on the link, so the home node's snoop follows it.
+task automatic case_rsd_before_snoop();
+  traffic_default();
+  home.snoop_after_ack_unique = 1;
+  home.rd_forms = 7'(1 << RF_RSD_BEFORE) | 7'(1 << RF_RSD_WITH_1ST);
+  home.lat_min = 0;
+  home.lat_max = 1;
+  remote.tx_hold = 1;
+  for (int k = 0; k < 24; k++)
+    void'(remote.issue(OP_CLEANSHARED, 7'(k % 8), remote.fresh_addr(), 0));
+  for (int k = 0; k < 4; k++)
+    void'(remote.issue(OP_READUNIQUE, 7'(k), remote.fresh_addr(), 1));
+  wait_cycles(100);
+  remote.tx_hold = 0;
+  finish_case("RespSepData before the snoop", 800);
+endtask
+
+// A home node's RetryAck to a write-back while every other write line
+// belongs to a write-back held behind a snoop, with its PCrdGrant late.
+// R rises when the RetryAck is restored, so the write-backs that follow are
+// retried instead of taking the line, and the resend finds it.
+task automatic case_grant_above_lines();
+  bit [51:0] a;
+  traffic_default();
+  home.wb_snoop_first = 1;
+  home.lat_min = 0;
+  home.lat_max = 2;
+  home.grant_gap = 12;
+  remote.snp_data_percent = 0;
+  remote.snp_delay_min = 300;
+  remote.snp_delay_max = 320;
+  remote.wdata_delay_max = 0;
+  for (int k = 0; k < 55; k++)
+    void'(remote.issue(OP_WRITEBACKFULL, 7'(k % 8), remote.fresh_addr()));
+  wait_cycles(80);
+  a = remote.fresh_addr();
+  home.retry_addrs.push_back(a);
+  void'(remote.issue(OP_WRITEBACKFULL, 7'd1, a));
+  for (int k = 0; k < 16; k++) begin
+    wait_cycles(2);
+    void'(remote.issue(OP_WRITEBACKFULL, 7'(k % 8), remote.fresh_addr()));
+  end
+  finish_case("home PCrdGrant with the write lines full", 3000);
+endtask
+
+// A home node retries a write at once while its data is still owed. The
+// resend waits at the remote side until that data has gone.
+task automatic case_data_before_resend();
+  traffic_default();
+  home.retry_first = 1;
+  home.lat_min = 0;
+  home.lat_max = 0;
+  home.grant_gap = 1;
+  remote.wdata_delay_max = 40;
+  for (int k = 0; k < 8; k++)
+    void'(remote.issue(k[0] ? OP_WRITEBACKFULL : OP_WRITEUNIQUEPTL, 7'(k), remote.fresh_addr()));
+  finish_case("resend behind owed write data", 800);
+endtask
+
+// A home node's RetryAck to a write, answered at once, reaches the link
+// only after the gateway's DBIDResp for that write
+task automatic case_dbid_before_retry();
+  traffic_default();
+  home.retry_first = 1;
+  home.lat_min = 0;
+  home.lat_max = 0;
+  remote.tx_limit = 8;
+  for (int k = 0; k < 12; k++)
+    void'(remote.issue(OP_WRITEBACKFULL, 7'(k % 8), remote.fresh_addr()));
+  finish_case("DBIDResp before a home RetryAck", 800);
+endtask
+
+// Snoop response data arrives while the write lines are full and the last
+// line waits for the data of a write-back behind it
+task automatic case_snoop_data_lines_full();
+  traffic_default();
+  home.hold_new = 1;
+  for (int k = 0; k < 55; k++)
+    void'(remote.issue(OP_WRITEUNIQUEFULL, 7'(k % 8), remote.fresh_addr()));
+  wait_cycles(150);
+  home.hold_new = 0;
+  home.wb_snoop_first = 1;
+  remote.snp_data_percent = 100;
+  remote.snp_delay_min = 1;
+  remote.snp_delay_max = 2;
+  for (int k = 0; k < 4; k++)
+    void'(remote.issue(OP_WRITEBACKFULL, 7'(k), remote.fresh_addr()));
+  wait_cycles(300);
+  home.release_all();
+  finish_case("snoop data with the write lines full", 1000);
+endtask
+
+// Free entries spread one per group of the free vector; while at least
+// four are free, allocation keeps one request per cycle
+task automatic case_spread_free_entries();
+  longint first;
+  longint last;
+  int n;
+  traffic_default();
+  remote.policy = 2;
+  remote.mix_r = 100;
+  remote.mix_d = 0;
+  remote.mix_w = 0;
+  remote.gen_rate = 100;
+  remote.max_out = 400;
+  remote.req_q_max = 8;
+  remote.gen_limit = 240;
+  home.hold_new = 1;
+  run_for(300);
+  for (int g = 0; g < 15; g++)
+    home.release_entries(16 * g, 16 * g);
+  home.hold_new = 1;
+  remote.gen_on = 0;
+  wait_cycles(60);
+  remote.issued.delete();
+  probe_on = 1;
+  remote.gen_limit = remote.gen_count + 24;
+  remote.gen_on = 1;
+  wait_cycles(80);
+  probe_on = 0;
+  first = -1;
+  last = -1;
+  n = 0;
+  foreach (remote.issued[k])
+    if (txreq_at.exists(remote.issued[k])) begin
+      longint at = txreq_at[remote.issued[k]];
+      if (first < 0 || at < first) first = at;
+      if (at > last) last = at;
+      n++;
+    end
+  if (n != 24 || last - first + 1 > 25)
+    model.fail($sformatf("with free entries one per group, %0d requests took %0d cycles on TXREQ", n, last - first + 1));
+  home.release_all();
+  finish_case("free entries one per group", 1500);
+endtask
+
+// ReadReceipts after the read's data, under link back-pressure; a receipt
+// is a part of its entry, so it always reaches its own requester
+task automatic case_receipt_late();
+  traffic_default();
+  remote.mix_r = 100;
+  remote.mix_d = 0;
+  remote.mix_w = 0;
+  remote.opcodes_r = '{OP_READNOSNP, OP_READONCE};
+  remote.order_percent = 100;
+  remote.gen_rate = 100;
+  remote.max_out = 200;
+  home.receipt_late_percent = 100;
+  home.snoop_percent = 20;
+  for (int k = 0; k < 3; k++) begin
+    remote.tx_hold = 1;
+    run_for(150);
+    remote.tx_hold = 0;
+    run_for(150);
+  end
+  remote.gen_on = 0;
+  finish_case("late ReadReceipts", 1500);
+endtask
+
+task automatic test_directed();
+  max_cycles = 20000;
+  reset_all();
+
+  // Review findings
+  directed_case("DR-01 beats then RespSepData", RF_RSD_AFTER, 0, OP_READSHARED, 0, 0);
+  directed_case("DR-01 RespSepData with the last beat", RF_RSD_WITH_2ND, 0, OP_READUNIQUE, 0, 0);
+  directed_case("DR-01 RespSepData with the first beat", RF_RSD_WITH_1ST, 0, OP_READCLEAN, 1, 1);
+  directed_case("DR-01 RespSepData first", RF_RSD_BEFORE, 0, OP_READNOTSHAREDDIRTY, 0, 0);
+  directed_case("DR-02 DBIDResp before data", 0, WF_DBID_COMP, OP_WRITEUNIQUEFULL, 0, 0);
+  directed_case("DR-02 CompDBIDResp before data", 0, WF_COMPDBID, OP_WRITENOSNPPTL, 0, 0);
+  directed_case("DR-02 DBIDResp after data", 0, WF_LATE_DBID, OP_WRITEBACKFULL, 0, 0);
+  directed_case("DR-02 Comp before DBIDResp", 0, WF_COMP_DBID, OP_WRITEUNIQUEPTL, 0, 0);
+  directed_case("DR-02 Comp after data", 0, WF_COMP_AFTER, OP_WRITECLEANFULL, 0, 0);
+  directed_case("DR-03 CleanUnique Comp", 0, 0, OP_CLEANUNIQUE, 0, 0);
+  directed_case("DR-03 snoop after CompAck", 0, 0, OP_CLEANUNIQUE, 0, 0, 1);
+  directed_case("DR-03 read then snoop", 0, 0, OP_READUNIQUE, 0, 0, 1);
+  directed_case("DR-06 home retry", 0, 0, OP_READONCE, 0, 0, 0, 1);
+  directed_case("DR-06 home retry of a write", 0, 0, OP_WRITEBACKFULL, 2, 0, 0, 1);
+
+  // Protocol model counterexamples
+  case_rsd_before_snoop();
+  case_grant_above_lines();
+  case_data_before_resend();
+  case_dbid_before_retry();
+  case_snoop_data_lines_full();
+  case_spread_free_entries();
+  case_receipt_late();
+
+  drain();
+  need("directed_case_done", 21);
+  need("snoop_after_completion", 6);
+  need("home_retry_restored", 10);
+  need("readreceipt_after_data", 5);
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// random: every setting drawn at random
+// ----------------------------------------------------------------------------
+
+task automatic test_random();
+  max_cycles = 24000;
+  reset_all();
+  for (int phase = 0; phase < 8; phase++) begin
+    traffic_default();
+    remote.policy = pick(0, 2);
+    remote.gen_rate = pick(30, 100);
+    remote.mix_r = pick(0, 60);
+    remote.mix_d = pick(0, 30);
+    remote.mix_w = pick(10, 60);
+    remote.max_out = pick(8, 300);
+    remote.wdata_delay_max = pick(0, 20);
+    remote.snp_data_percent = pick(0, 100);
+    home.lat_min = pick(0, 4);
+    home.lat_max = home.lat_min + pick(0, 40);
+    home.data_gap_max = pick(0, 4);
+    home.retry_percent = pick(0, 1) * pick(0, 30);
+    home.snoop_percent = pick(0, 20);
+    for (int ch = 0; ch < 3; ch++)
+      home.tx_target[ch] = pick(1, 15);
+    home.hold_new = chance(20);
+    remote.tx_hold = chance(20);
+    run_for(pick(300, 900));
+    home.release_all();
+    remote.tx_hold = 0;
+    run_for(pick(50, 200));
+  end
+  drain(10000);
+  check_idle_registers();
+endtask
+
+// ----------------------------------------------------------------------------
+// Dispatch
+// ----------------------------------------------------------------------------
+
+task automatic run_test();
+  case (test_name)
+    "workload":   test_workload();
+    "forms":      test_forms();
+    "retry":      test_retry();
+    "snoop":      test_snoop();
+    "starve":     test_starve();
+    "regs":       test_regs();
+    "errors":     test_errors();
+    "core_reset": test_core_reset();
+    "apb_reset":  test_apb_reset();
+    "directed":   test_directed();
+    "random":     test_random();
+    default:      model.fail($sformatf("no run named %s", test_name));
+  endcase
+endtask
