@@ -208,12 +208,13 @@ module c2c_gateway_tb;
   end
 
   // The link layer and the crosspoint see the reset through their own
-  // synchronizers, so they keep sending for two edges after it falls.
+  // synchronizers, so they keep sending until the third edge after it falls,
+  // as long as the gateway may.
   function automatic void core_reset_edge();
     if (!rst_core_n) begin
       assert_edges++;
       release_edges = 0;
-      if (assert_edges == 2) begin
+      if (assert_edges == 3) begin
         remote.reset();
         home.reset();
       end

@@ -405,9 +405,9 @@ package c2c_ref_model_pkg;
     endfunction
 
     function string req_str(req_t r);
-      return $sformatf("REQ %s tgt%02h src%02h txn%03h addr%013h ar%0d pcrd%0d eca%0d qos%0d",
+      return $sformatf("REQ %s tgt%02h src%02h txn%03h addr%013h ar%0d pcrd%0d eca%0d ord%0d qos%0d",
                        op_name(r.opcode), r.tgtid, r.srcid, r.txnid, r.addr, r.allowretry,
-                       r.pcrdtype, r.expcompack, r.qos);
+                       r.pcrdtype, r.expcompack, r.order, r.qos);
     endfunction
 
     function string txn_str(txn_c t);

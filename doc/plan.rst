@@ -1,0 +1,256 @@
+=====================================================
+Kinoite-C2C gateway: implementation plan
+=====================================================
+
+1 Design
+========
+
+The c2c_gateway block is the home side of one socket link of a
+multi-socket server die, implemented as one flat level in ASAP7 at
+1.06 GHz with ten fakeregfile_128x64 macros. Four copies are placed on the
+die, so its pins, power and M7 use are those of a reusable block. Its
+behaviour at the ports and registers is given in the interface
+specification. This document gives the implementation: pipeline, memories,
+size, floorplan, clocking, power, timing budgets and test.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+clk_core (943 ps) clocks the link, mesh, tracker, buffers and registers.
+clk_apb (10 ns) clocks only the APB slave and its side of the handshake.
+The two are asynchronous. Every crossing is a two-flip-flop synchronizer
+behind the c2c_sync_bit wrapper, or data held stable by a request and
+acknowledge handshake, as the table below lists.
+
+.. table:: Clock-domain crossings
+
+   ========================  =========  ===========  ====================================
+   Signal                    From       To           Scheme
+   ========================  =========  ===========  ====================================
+   rst_core_n                pin        clk_core     reset synchronizer
+   rst_apb_n                 pin        clk_apb      reset synchronizer
+   APB request               clk_apb    clk_core     synchronizer
+   APB acknowledge           clk_core   clk_apb      synchronizer
+   core ready                clk_core   clk_apb      synchronizer
+   interrupt level           clk_core   clk_apb      synchronizer
+   address, data, strobes    clk_apb    clk_core     held, qualified by the request
+   read data, error          clk_core   clk_apb      held, qualified by the acknowledge
+   ========================  =========  ===========  ====================================
+
+The constraints bound each crossing by one core period with
+set_max_delay -ignore_clock_latency and drop its hold check, so that the
+held buses settle before the synchronized control uses them.
+
+2.2 Clock gating
+----------------
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind the c2c_clock_gate wrapper,
+with the test enable tied to scan_en. They gate the wide registers that
+load once per flit: every queue entry, the container registers, the node
+map and the side stores of both buffers. The trial synthesis has 373
+clock gates.
+
+2.3 Modes
+---------
+
+Two modes are timed. In func, clk_core runs at 943 ps and clk_apb at
+10 ns with scan_en and scan_mode held at 0. In shift, both clocks run at
+10 ns with scan_en and scan_mode at 1. Both modes use one SDC, which reads
+the mode from the variable SIGNOFF_MODE and keeps the clock names.
+
+3 Pipeline and latency
+======================
+
+Both latency paths are counted below from the cycle in which a flit is
+valid at the input port to the cycle in which the result is valid at the
+output port.
+
+.. table:: Inbound request path
+
+   =====  ==============================================================
+   Cycle  Stage
+   =====  ==============================================================
+   0      container valid at link_rx, captured by the input register
+   1      container queue bypassed when empty, slot select into the
+          request register
+   2      allocation: accept or retry, entry from a prepared index,
+          tracker write, TXREQ flit into the output register
+   3      request valid on TXREQ
+   =====  ==============================================================
+
+.. table:: Outbound read data path
+
+   =====  ==============================================================
+   Cycle  Stage
+   =====  ==============================================================
+   0      data flit valid at RXDAT, captured by the input register
+   1      ingress queue bypassed when empty, tracker copy A read
+   2      restore into the bypass register (ob empty, link credit held)
+   3      container packed into the link_tx register
+   4      container valid on link_tx
+   =====  ==============================================================
+
+Both are within the limit of 5 cycles. A response on RXRSP follows the
+same four cycles through tracker copy B and the restored response queue.
+
+The allocation cycle holds only a 2:1 select between two prepared free
+indices, a compare of F and LF against R and the opcode decode. The
+prepared indices are refilled by a two-stage search of the 256-entry free
+vector (16 group flags, then the entries of one group). The free count is
+updated with a pipelined count of the frees, which lags them by at most
+2 cycles, and at once for each allocation.
+
+4 Memories
+==========
+
+All ten macros are fakeregfile_128x64 (128 words of 64 bits, one read and
+one masked write port, 8.36 um by 33.6 um, every pin on M4 along one long
+edge). The Liberty view is typical only, so it carries a 10% derate at
+every corner, and figures that rest on it are estimates. Read data is
+valid 218 ps after rclk, 240 ps with the derate, and is registered before
+any further logic.
+
+.. table:: Macro use
+
+   ======  =========  ===============================================================
+   Macros  Unit       Organisation
+   ======  =========  ===============================================================
+   2       tracker    copy A and copy B, 256 entries of 32 bits, two to a word,
+                      written by mask in the allocation cycle
+   4       ib         64 lines of 512 bits as 128 words of 256 bits, lines 0 to 55
+                      for write data, 56 to 63 as 16 beat buffers for snoop data
+   4       ob         128 beats of 256 bits, a queue of read data in arrival order
+   ======  =========  ===============================================================
+
+5 Size
+======
+
+The flops of the trial synthesis (INGRESS_DEPTH 8) are listed by unit
+below. The side stores of the two buffers hold what the macros cannot: the
+byte enables, opcode and response fields of each write beat with the kept
+DBIDResp target and DBID of each line, and the restored header, entry and
+CompAck target of each read beat.
+
+.. table:: Flops by unit, trial synthesis
+
+   ============  ======
+   Unit          Flops
+   ============  ======
+   ob            9,145
+   ib            8,386
+   mesh_rx       4,220
+   link_rx       4,049
+   tracker       1,945
+   alloc         565
+   link_tx       553
+   mesh_tx       532
+   csr           499
+   rsp_restore   449
+   dat_restore   320
+   snp_path      265
+   APB bridge    98
+   resets        4
+   total         30,920
+   ============  ======
+
+This is 1.8 times the plan's estimate of about 17,000 flops. The
+difference lies in the side stores, which are kept per beat rather than
+per line, and in the 512-bit container queue. The trial netlist has
+111,719 cells, of which about 13,000 are inverters on the inverted outputs
+of the ASAP7 flops.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a rectangle 1.6 times as tall as wide, sized for 45%
+utilization with the macros counted. The trial synthesis gives 18,786 um2
+of standard cells with scan flops and 2,810 um2 of macros, so the die is
+175.1 um by 280.8 um. The die width is a whole number of M7 band pitches.
+
+6.2 Macros
+----------
+
+The four inbound buffer macros stand in two facing pairs along the north
+edge, and the four outbound buffer macros in two facing pairs along the
+south edge, each pair at 0.3 and 0.7 of the die width. The two tracker
+macros form one facing pair at the centre, written from the north half and
+read from the south half. The macros of a pair stand upright (R0 and MY)
+with their M4 pins facing a shared channel of 15 um, which holds up to
+five hold buffers per macro input. Each macro has a keep-out of 1 um at its
+sides and 2 um at its ends. The macro placement script finds the macros by
+master and instance path.
+
+6.3 Pins
+--------
+
+Pins follow the data flow. link_rx_ is on the north half of the west edge
+and link_tx_ on its south half, so each direction runs west to east in its
+own half. The mesh TX channels are on the north half of the east edge and
+the RX channels on its south half. APB, scan, clock and reset pins are on
+the south edge. West and east pins alternate between M4 and M6, and south
+pins are on M5. The pin order of each edge is a committed file written by
+flow/pins/make_pin_order.py.
+
+7 Layers and power
+==================
+
+7.1 Routing layers
+------------------
+
+Signals route on M2 to M7. A third of the M7 tracks is kept for the top's
+cluster wires passing over the block, as routing blockages in bands of 24
+of every 72 tracks (1.536 um of every 4.608 um). The bands appear as
+obstructions in the abstract. The wide buses therefore rely on M4 to M6
+beside the macros and port pins.
+
+7.2 Power grid
+--------------
+
+The grid uses M1 and M2 rails and straps on M5 (0.12 um at 5.4 um), M6
+(0.288 um at 5.4 um) and M7 (0.544 um at 9.216 um, placed between the
+reserved bands). Macros are strapped over on M5. The M6 to M7 vias use a
+cut pitch of 0.34 um by 0.08 um, which keeps the V6 spacing.
+
+7.3 IR drop
+-----------
+
+The limit is 3% of 0.63 V per rail, 18.9 mV. The check feeds the grid
+where the top's M8 straps will cross the block's M7 straps, at the pitch
+that the integration notes give, not along the whole length of every
+strap. The macros are taken at 2.5 mW each, 25 mW in all.
+
+8 Timing budgets
+================
+
+Port budgets count from the mean clock arrival at the registers. A link
+input arrives 470 ps after the clock edge, which leaves 943 - 470 - 28 =
+445 ps for the input buffer, wire and setup of the input register. A mesh
+input leaves 535 ps. Every port is registered at the block edge, and the
+port registers are placed within reach of their pins.
+
+9 Test
+======
+
+Full scan is inserted after synthesis. Every plain flop is swapped for
+SDFHx1 to SDFHx3 of the same threshold voltage before placement, so that
+area and timing include scan. ASAP7's SDFH has only an inverted output, so
+the chains invert. Chains 0 to 7 shift in clk_core and chain 8 in
+clk_apb, and no chain ends on a synchronizer's first stage. In scan_mode
+the reset synchronizers take their output from the reset port.
+
+10 Verification
+===============
+
+The interface specification and a reference model of the gateway came
+before the RTL. The message protocol and the allocation pipeline were
+model-checked in Murphi before the tracker RTL was written, and each
+counterexample became a specification change and a testbench case. The
+self-checking testbench was written from the specification alone,
+separately from the RTL, and compares every link and mesh output with the
+reference model.
