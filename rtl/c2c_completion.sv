@@ -42,19 +42,20 @@ module c2c_completion
 
   // Entry state
   output logic [ENTRIES-1:0]  entry_valid,
+  output logic [ENTRIES-1:0]  receipt_done,
 
   // Frees, one cycle after the completing event
   output logic [ENTRIES-1:0]  entry_release,
   output logic [2:0]          entry_release_count,
 
-  // CompAck due, one cycle after the event that completes the data
+  // CompAck due, one cycle after the completing event
   output logic [1:0]          comp_ack_valid,
   output logic [NODEID_W-1:0] comp_ack_tgtid [2],
   output logic [TXNID_W-1:0]  comp_ack_txnid [2]
 );
 
-  // Parts of an entry. The data is complete when p0 and p1 are set and p2
-  // is clear or p3 set, and the entry is freed when p4 is set as well.
+  // Parts of an entry, freed when p0, p1 and p4 are set and p2 is clear or
+  // p3 set.
   //   read      p0 beat 0 placed, p1 beat 1 placed, p2 a DataSepResp beat
   //             placed, p3 RespSepData placed, p4 ReadReceipt restored
   //             (set at allocation when Order is 0)
@@ -78,7 +79,6 @@ module c2c_completion
   logic [ENTRIES-1:0]  alloc_hit;
   logic [ENTRIES-1:0]  hit [SOURCES];
   logic [ENTRIES-1:0]  free_now;
-  logic [ENTRIES-1:0]  data_now;
   logic [4:0]          alloc_parts;
 
   logic [SOURCES-1:0]  event_valid;
@@ -87,8 +87,6 @@ module c2c_completion
   logic [SOURCES-1:0]  freed_first;
   logic [SOURCES-1:0]  freed_q;
   logic [SOURCES-1:0]  first_source;
-  logic                data_by_beat;
-  logic                data_by_placed;
 
   // One-hot decode through two 16-way predecoders
   function automatic logic [ENTRIES-1:0] decode(input logic valid, input logic [ENTRY_W-1:0] entry);
@@ -133,13 +131,8 @@ module c2c_completion
   // Merge and free
   // --------------------------------------------------------------------------
   // Every event of the cycle is merged into the entry before the test, so
-  // parts that arrive together free the entry once. A ReadReceipt may come
-  // after the data, so the CompAck follows the data and not the free.
+  // parts that arrive together free the entry once.
   logic [4:0] parts_next [ENTRIES];
-
-  function automatic logic data_done(input logic [3:0] state);
-    data_done = state[0] && state[1] && (!state[2] || state[3]);
-  endfunction
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
@@ -159,9 +152,14 @@ module c2c_completion
       end
       parts_next[index] = parts[index] | parts_set;
       free_now[index]   = entry_valid[index] && parts_set != 5'b00000 &&
-                          data_done(parts_next[index][3:0]) && parts_next[index][4];
-      data_now[index]   = entry_valid[index] && parts_set != 5'b00000 &&
-                          data_done(parts_next[index][3:0]) && !data_done(parts[index][3:0]);
+                          parts_next[index][0] && parts_next[index][1] && parts_next[index][4] &&
+                          (!parts_next[index][2] || parts_next[index][3]);
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      receipt_done[index] = parts[index][4];
     end
   end
 
@@ -227,17 +225,15 @@ module c2c_completion
   // --------------------------------------------------------------------------
   // CompAck due
   // --------------------------------------------------------------------------
-  // Only the placement sources complete the data of a read or dataless
-  // entry. A RetryAck never does, so it sends no CompAck.
-  assign data_by_beat   = first_source[BEAT] && |(hit[BEAT] & data_now);
-  assign data_by_placed = first_source[PLACED] && |(hit[PLACED] & data_now);
-
+  // Only placements free a read or dataless entry that expects a CompAck,
+  // because its data waits for a late ReadReceipt. A RetryAck frees through
+  // the rsp source and sends none.
   always_ff @(posedge clk) begin
     if (rst) begin
       comp_ack_valid <= '0;
     end else begin
-      comp_ack_valid[0] <= data_by_beat && beat_event_comp_ack;
-      comp_ack_valid[1] <= data_by_placed && placed_event_comp_ack;
+      comp_ack_valid[0] <= freed_first[BEAT] && beat_event_comp_ack;
+      comp_ack_valid[1] <= freed_first[PLACED] && placed_event_comp_ack;
     end
   end
 

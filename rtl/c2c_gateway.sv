@@ -264,6 +264,12 @@ module c2c_gateway
   logic                            read_data_exp_comp_ack;
   logic [NODEID_W-1:0]             read_data_mesh_homenid;
   logic                            read_data_take;
+  logic                            read_data_receipt_pending;
+  logic [ENTRY_W-1:0]              ob_push_check_entry;
+  logic                            ob_push_receipt_done;
+  logic [ENTRY_W-1:0]              ob_fetch_check_entry;
+  logic                            ob_fetch_receipt_done;
+  logic                            receipt_event_valid;
 
   // Snoop path
   logic                            snoop_valid;
@@ -412,6 +418,10 @@ module c2c_gateway
     .placed_event_txnid    (placed_event_txnid),
     .data_event_valid      (data_event_valid),
     .data_event_entry      (data_event_entry),
+    .push_check_entry      (ob_push_check_entry),
+    .push_receipt_done     (ob_push_receipt_done),
+    .fetch_check_entry     (ob_fetch_check_entry),
+    .fetch_receipt_done    (ob_fetch_receipt_done),
     .entry_release         (entry_release),
     .entry_release_count   (entry_release_count),
     .comp_ack_out_valid    (comp_ack_valid),
@@ -516,6 +526,8 @@ module c2c_gateway
   // ==========================================================================
   // Outbound path
   // ==========================================================================
+  assign receipt_event_valid = rsp_event_valid && rsp_event_parts[4];
+
   c2c_rsp_restore u_rsp_restore (
     .clk                (clk_core),
     .rst                (rst_core),
@@ -590,11 +602,18 @@ module c2c_gateway
     .push_mapped_homenid (ob_push_mapped_homenid),
     .push_entry          (ob_push_entry),
     .push_exp_comp_ack   (ob_push_exp_comp_ack),
+    .push_check_entry    (ob_push_check_entry),
+    .push_receipt_done   (ob_push_receipt_done),
+    .fetch_check_entry   (ob_fetch_check_entry),
+    .fetch_receipt_done  (ob_fetch_receipt_done),
+    .receipt_event_valid (receipt_event_valid),
+    .receipt_event_entry (rsp_event_entry),
     .out_valid           (read_data_valid),
     .out_flit            (read_data_flit),
     .out_entry           (read_data_entry),
     .out_exp_comp_ack    (read_data_exp_comp_ack),
     .out_mesh_homenid    (read_data_mesh_homenid),
+    .out_receipt_pending (read_data_receipt_pending),
     .out_take            (read_data_take)
   );
 
@@ -634,6 +653,7 @@ module c2c_gateway
     .data_entry            (read_data_entry),
     .data_exp_comp_ack     (read_data_exp_comp_ack),
     .data_mesh_homenid     (read_data_mesh_homenid),
+    .data_receipt_pending  (read_data_receipt_pending),
     .data_take             (read_data_take),
     .rsp_valid             (restored_valid),
     .rsp_flit              (restored_flit),

@@ -20,6 +20,7 @@ module c2c_link_tx
   input  logic [ENTRY_W-1:0]  data_entry,
   input  logic                data_exp_comp_ack,
   input  logic [NODEID_W-1:0] data_mesh_homenid,
+  input  logic                data_receipt_pending,
   output logic                data_take,
 
   // Restored responses
@@ -129,7 +130,10 @@ module c2c_link_tx
   // --------------------------------------------------------------------------
   // Sources
   // --------------------------------------------------------------------------
-  assign data_ready                 = data_valid && comp_ack_room;
+  // A beat that expects a CompAck waits for its ReadReceipt, so the
+  // placement that completes an ordered read also frees its entry.
+  assign data_ready                 = data_valid && comp_ack_room &&
+                                      !(data_exp_comp_ack && data_receipt_pending);
   assign single_ready[SINGLE_RSP]   = rsp_valid && comp_ack_room && !rsp_held;
   assign single_ready[SINGLE_OWN]   = own_valid;
   assign single_ready[SINGLE_SNOOP] = snoop_valid;

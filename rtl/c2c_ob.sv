@@ -19,12 +19,23 @@ module c2c_ob
   input  logic [ENTRY_W-1:0]              push_entry,
   input  logic                            push_exp_comp_ack,
 
+  // ReadReceipt of the entry of a beat being loaded
+  output logic [ENTRY_W-1:0]              push_check_entry,
+  input  logic                            push_receipt_done,
+  output logic [ENTRY_W-1:0]              fetch_check_entry,
+  input  logic                            fetch_receipt_done,
+
+  // ReadReceipt restored
+  input  logic                            receipt_event_valid,
+  input  logic [ENTRY_W-1:0]              receipt_event_entry,
+
   // Oldest beat to link_tx
   output logic                            out_valid,
   output logic [DAT_W-1:0]                out_flit,
   output logic [ENTRY_W-1:0]              out_entry,
   output logic                            out_exp_comp_ack,
   output logic [NODEID_W-1:0]             out_mesh_homenid,
+  output logic                            out_receipt_pending,
   input  logic                            out_take
 );
 
@@ -58,6 +69,7 @@ module c2c_ob
   logic                bypass_take;
   logic                to_bypass;
   logic                bypass_clk;
+  logic                bypass_pending;
 
   // Beat FIFO
   side_t               push_side;
@@ -81,6 +93,7 @@ module c2c_ob
   logic [DATA_W-1:0]   read_data;
   logic [HEADER_W-1:0] head_header;
   logic                head_clk;
+  logic                head_pending;
 
   // --------------------------------------------------------------------------
   // Bypass register
@@ -232,6 +245,39 @@ module c2c_ob
   end
 
   // --------------------------------------------------------------------------
+  // ReadReceipt still awaited
+  // --------------------------------------------------------------------------
+  // The flag is looked up as a beat is loaded into the bypass or head
+  // register and cleared by a later ReadReceipt, so link_tx reads it from a
+  // flop. The event of the load cycle is checked too, because the lookup
+  // does not show it yet.
+  assign push_check_entry  = push_entry;
+  assign fetch_check_entry = fetch_side.entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_pending <= 1'b0;
+      head_pending   <= 1'b0;
+    end else begin
+      if (to_bypass) begin
+        bypass_pending <= !push_receipt_done &&
+                          !(receipt_event_valid && receipt_event_entry == push_entry);
+      end else begin
+        bypass_pending <= bypass_pending &&
+                          !(receipt_event_valid && receipt_event_entry == bypass_entry);
+      end
+
+      if (fetch) begin
+        head_pending <= !fetch_receipt_done &&
+                        !(receipt_event_valid && receipt_event_entry == fetch_side.entry);
+      end else begin
+        head_pending <= head_pending &&
+                        !(receipt_event_valid && receipt_event_entry == head.entry);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Output
   // --------------------------------------------------------------------------
   assign out_valid        = bypass_valid || head_valid;
@@ -239,5 +285,6 @@ module c2c_ob
   assign out_entry        = bypass_valid ? bypass_entry : head.entry;
   assign out_exp_comp_ack = bypass_valid ? bypass_exp_comp_ack : head.exp_comp_ack;
   assign out_mesh_homenid = bypass_valid ? bypass_mesh_homenid : head.homenid;
+  assign out_receipt_pending = bypass_valid ? bypass_pending : head_pending;
 
 endmodule

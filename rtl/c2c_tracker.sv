@@ -66,6 +66,12 @@ module c2c_tracker
   input  logic                data_event_valid,
   input  logic [ENTRY_W-1:0]  data_event_entry,
 
+  // ReadReceipt restored, for the beats that ob loads into its output
+  input  logic [ENTRY_W-1:0]  push_check_entry,
+  output logic                push_receipt_done,
+  input  logic [ENTRY_W-1:0]  fetch_check_entry,
+  output logic                fetch_receipt_done,
+
   // Frees to alloc
   output logic [ENTRIES-1:0]  entry_release,
   output logic [2:0]          entry_release_count,
@@ -102,6 +108,7 @@ module c2c_tracker
   logic [28:0]         word_a;
   logic [28:0]         word_b;
   logic [ENTRIES-1:0]  entry_valid;
+  logic [ENTRIES-1:0]  receipt_done;
 
   // CompAck queue
   logic [1:0]          comp_ack_valid;
@@ -240,12 +247,16 @@ module c2c_tracker
     .data_event_valid      (data_event_valid),
     .data_event_entry      (data_event_entry),
     .entry_valid           (entry_valid),
+    .receipt_done          (receipt_done),
     .entry_release         (entry_release),
     .entry_release_count   (entry_release_count),
     .comp_ack_valid        (comp_ack_valid),
     .comp_ack_tgtid        (comp_ack_tgtid),
     .comp_ack_txnid        (comp_ack_txnid)
   );
+
+  assign push_receipt_done  = receipt_done[push_check_entry];
+  assign fetch_receipt_done = receipt_done[fetch_check_entry];
 
   // --------------------------------------------------------------------------
   // CompAck queue
