@@ -520,8 +520,8 @@ The remote side sends again exactly the request that was retried. It
 sends the data of every write whose DBIDResp it has received before it
 sends any request with AllowRetry 0.
 
-The retry counts hold up to 511 each. The remote side never has more
-requests waiting for a grant.
+The retry counts and R hold up to 511 each and stop there. The remote
+side never has more requests waiting for a grant.
 
 7.4 Responses from the mesh
 ---------------------------
@@ -568,7 +568,10 @@ request's TxnID, SrcID NODE_MAP[SrcID], HomeNID NODE_MAP[HomeNID] and BE
 all ones. Every other field is unchanged. Data to an unallocated entry is
 dropped, and any other opcode, or data to an entry of another kind, is
 dropped and sets ERR_STATUS.MESH_OP. Read data leaves on the link in the
-order in which it arrived on RXDAT.
+order in which it arrived on RXDAT. The data of a read with Order not 0
+and ExpCompAck 1 waits in ob until its ReadReceipt has been restored, so
+that the entry is always freed, and its CompAck made, by a placement on
+the link.
 
 7.6 Write data
 --------------
@@ -582,7 +585,9 @@ Opcode, Resp, RespErr, CCID and QoS.
 A line's data is sent on TXDAT once both its beats are in and its DBID
 part is done, whichever comes later: DataID 0 first, then DataID 2, with
 TgtID and TxnID set to the kept target and DBID, SrcID CTRL.NODE_ID,
-HomeNID 0 and DBID 0. Every other field is as received.
+HomeNID 0 and DBID 0. Every other field is as received. Lines whose data
+is complete take turns on TXDAT, and snoop data beats may come between
+the two beats of one line.
 
 If the home node answers a write with RetryAck, the write's data still
 arrives from the link and is dropped. Its entry and line are freed when
@@ -621,7 +626,8 @@ CompAck on TXRSP when the entry is freed, except after a RetryAck. Its
 SrcID is CTRL.NODE_ID. TgtID and TxnID are the HomeNID and DBID of the
 last data beat placed, or the SrcID and DBID of the RespSepData if its
 placement freed the entry, or the SrcID and DBID of the Comp for a
-dataless request. These are the mesh-side IDs, as received. An entry may
+dataless request. These are the mesh-side IDs, as received, and every
+other field of the CompAck is 0. An entry may
 be allocated again as soon as it is freed, because CompAck and write data
 are addressed by the home node's DBID.
 A home node sends no snoop for the line before it sees the CompAck, so a
@@ -658,16 +664,17 @@ Link containers are filled from four sources: read data, restored
 responses (a home node's PCrdGrant passed on among them), the gateway's
 own responses (DBIDResp, RetryAck, PCrdGrant) and snoops. Each source keeps its own order. When read data is ready, a
 container holds one data flit in slots 0 to 2 and one single-slot flit in
-slot 3. Otherwise it holds up to three single-slot flits, at most one from
-each source, in slots 0, 1 and 2. When several single-slot sources are
-ready for one slot they take turns. A container is sent only with a link
-credit.
+slot 3, which the single-slot sources take in turns. Otherwise it holds up
+to three single-slot flits, one from each source: restored responses in
+slot 0, the gateway's own responses in slot 1 and snoops in slot 2, with
+NONE in a slot whose source has nothing. A container is sent only with a
+link credit.
 
 7.10 Mesh outputs
 -----------------
 
 TXRSP carries CompAck and snoop responses, which take turns when both
-wait. TXDAT carries snoop response data before write data. Each flit
+wait, starting with CompAck after reset. TXDAT carries snoop response data before write data. Each flit
 leaves only with an L-credit.
 
 8 Requests that meet
