@@ -127,14 +127,17 @@ set_output_delay {*}$apb_reference  -min 0            $apb_scan_output
 # ----------------------------------------------------------------------------
 
 # The chain ends carry data only while shifting, where their 5 ns budget is
-# timed. In functional mode the 943 ps clock cannot hold that budget.
+# timed against the 10 ns clock. In functional mode they are given six core
+# cycles instead, which keeps the chains' first and last flops timed.
 if {$sdc_mode eq "func"} {
-  # With scan_en low no flop takes SI, so scan_in reaches nothing
-  set_false_path -from [get_ports scan_in*]
+  # scan_in reaches only SI pins, which no flop takes while scan_en is low
+  set_multicycle_path -setup 6 -from [get_ports scan_in*]
+  set_multicycle_path -hold  5 -from [get_ports scan_in*]
 
-  # scan_out repeats the last flop of each chain, which the tester reads in
-  # shift mode only
-  set_false_path -to [get_ports scan_out*]
+  # scan_out repeats the last flop of each chain for the tester, which reads
+  # it in shift mode only
+  set_multicycle_path -setup 6 -to [get_ports scan_out*]
+  set_multicycle_path -hold  5 -to [get_ports scan_out*]
 }
 
 # ----------------------------------------------------------------------------
