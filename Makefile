@@ -147,12 +147,12 @@ check: | $(call stamp,legalize)
 # Model, bench and sign-off
 # ----------------------------------------------------------------------------
 
-# The protocol models and the testbench add their targets here.
+# The Murphi models need rumur (apt-get install rumur) and run outside CI
 model:
-	@echo "make model: the Murphi models have no target yet" >&2; exit 1
+	bash model/run.sh
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 signoff:
 	signoff run $(CONFIG)

@@ -207,8 +207,8 @@ data leaves, and RespSepData in the container of the last read beat.
 4 Changes to the specification
 ==============================
 
-The rules below make both models pass. The interface specification should
-take them as follows.
+The rules below make both models pass, and the interface specification
+has taken them as follows.
 
 .. table:: Changes
 
