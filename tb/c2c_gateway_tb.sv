@@ -378,6 +378,11 @@ module c2c_gateway_tb;
     bit        partners_now;
     cycle++;
     o = sample();
+    // TX credits granted in the cycle of the fall of rst_core_n or later,
+    // before the gateway's own reset has taken effect
+    if (!rst_core_n && core_in_reset && assert_edges < 3)
+      repeat (int'(mesh_txreq_lcrdv) + int'(mesh_txrsp_lcrdv) + int'(mesh_txdat_lcrdv))
+        model.hit("tx_credit_at_reset_fall");
     if (phase_prev == 0 && outputs_unknown())
       model.fail("an output is unknown after reset");
     model.outputs(cycle - 1, o, phase_prev);
@@ -552,10 +557,11 @@ module c2c_gateway_tb;
       model.fail($sformatf("APB access to %03h took %0d wait states, expected 4", addr, apb_waits));
   endfunction
 
-  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF);
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF,
+                          input bit at_edge = 0);
     bit [31:0] r;
     bit e;
-    apb_xfer(1, addr, data, strb, r, e);
+    apb_xfer(1, addr, data, strb, r, e, 1, at_edge);
     if (e != !model.mapped(addr))
       model.fail($sformatf("APB write to %03h completed with PSLVERR %0d", addr, e));
     if (!e)

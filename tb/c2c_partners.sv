@@ -87,6 +87,8 @@ package c2c_partners_pkg;
     int       tx_returns;
     int       tx_seen;
     bit       tx_hold;
+    int       tx_gap;
+    longint   tx_last;
 
     // Outgoing flits
     req_item_t req_q[$];
@@ -164,6 +166,7 @@ package c2c_partners_pkg;
       tx_granted = 0;
       tx_returns = 0;
       tx_seen = 0;
+      tx_last = -1000;
       req_q.delete();
       rsp_q.delete();
       dat_q.delete();
@@ -509,13 +512,15 @@ package c2c_partners_pkg;
       end
       if (rx_credits > 0 && !hold_link)
         pack(in);
-      if (seen_rx_credit && !tx_hold) begin
+      if (seen_rx_credit && !tx_hold && now >= tx_last + tx_gap) begin
         if (tx_granted < tx_limit) begin
           in.link_tx_credit = 1;
           tx_granted++;
+          tx_last = now;
         end else if (tx_returns > 0) begin
           in.link_tx_credit = 1;
           tx_returns--;
+          tx_last = now;
         end
       end
     endfunction
@@ -711,6 +716,8 @@ package c2c_partners_pkg;
     int       tx_target[3];
     int       tx_out[3];
     bit       tx_hold[3];
+    int       tx_gap;
+    longint   tx_last[3];
 
     // RX channels, crosspoint to gateway
     int       rx_cred[3];
@@ -744,6 +751,7 @@ package c2c_partners_pkg;
     bit       wb_snoop_first;
     int       data_gap_max = 0;
     int       alt_target_percent = 25;
+    int       rettosrc_percent = 20;
 
     function new(c2c_ref_model m);
       model = m;
@@ -765,6 +773,7 @@ package c2c_partners_pkg;
       rx_run = 0;
       depth_done = 0;
       tx_out = '{0, 0, 0};
+      tx_last = '{-1000, -1000, -1000};
       rx_cred = '{0, 0, 0};
       sched.delete();
       by_dbid.delete();
@@ -873,7 +882,7 @@ package c2c_partners_pkg;
       s.addr = addr[51:3];
       s.ns = 1'($urandom_range(0, 1));
       s.donotgotosd = 1'($urandom_range(0, 1));
-      s.rettosrc = chance(20);
+      s.rettosrc = chance(rettosrc_percent);
       sn.txnid = s.txnid;
       sn.t = due;
       sn.home = home;
@@ -1204,9 +1213,17 @@ package c2c_partners_pkg;
       in.rxsnp_flitpend = rx_run;
       // The gateway is in RUN at most 2 cycles after it sees the acknowledge
       if (in.txlinkactiveack && now >= tx_ack_cycle + 5) begin
-        if (!tx_hold[0] && tx_out[0] < tx_target[0]) begin in.txreq_lcrdv = 1; tx_out[0]++; end
-        if (!tx_hold[1] && tx_out[1] < tx_target[1]) begin in.txrsp_lcrdv = 1; tx_out[1]++; end
-        if (!tx_hold[2] && tx_out[2] < tx_target[2]) begin in.txdat_lcrdv = 1; tx_out[2]++; end
+        bit grant[3];
+        for (int ch = 0; ch < 3; ch++) begin
+          grant[ch] = !tx_hold[ch] && tx_out[ch] < tx_target[ch] && now >= tx_last[ch] + tx_gap;
+          if (grant[ch]) begin
+            tx_out[ch]++;
+            tx_last[ch] = now;
+          end
+        end
+        in.txreq_lcrdv = grant[0];
+        in.txrsp_lcrdv = grant[1];
+        in.txdat_lcrdv = grant[2];
       end
       if (!rx_run)
         return;

@@ -11,6 +11,9 @@ package c2c_ref_model_pkg;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // Cycles from the credit that shows a write line complete to its turn
+  localparam int LINE_SLACK = 6;
+
   // --------------------------------------------------------------------------
   // One request from the link, from arrival to the freeing of its entry
   // --------------------------------------------------------------------------
@@ -69,7 +72,15 @@ package c2c_ref_model_pkg;
     bit       wbeat_in[2];
     longint   wbeat_cycle[2];
     bit       wsent[2];
+    longint   wsent_cycle[2];
     bit       line_done;
+
+    // Turns of complete write lines on TXDAT
+    int       wbeat_container[2];
+    int       dbid_flit;
+    longint   line_sure = -1;
+    int       chosen_before;
+    bit       served[int];
 
     // Home retry
     bit       home_retry;
@@ -192,6 +203,8 @@ package c2c_ref_model_pkg;
     int       lrx_sent;
     longint   first_lrx_credit;
     int       rx_out[3];
+    int       rx_granted[3];
+    int       rx_flits[3];
     int       rx_depth;
     bit       rx_depth_known;
     int       rx_depth_first;
@@ -205,6 +218,12 @@ package c2c_ref_model_pkg;
     bit       tx_run_seen;
     longint   tx_run_cycle;
     bit       rx_ack_seen;
+
+    // Turns seen at the outputs
+    txn_c     write_open;
+    bit       log_turns;
+    int       txrsp_log[$];
+    int       slot3_log[$];
 
     // Registers
     hist_t    map_hist[64][$];
@@ -272,6 +291,11 @@ package c2c_ref_model_pkg;
       lrx_sent = 0;
       first_lrx_credit = -1;
       rx_out = '{0, 0, 0};
+      rx_granted = '{0, 0, 0};
+      rx_flits = '{0, 0, 0};
+      write_open = null;
+      txrsp_log.delete();
+      slot3_log.delete();
       rx_depth_known = 0;
       rx_depth = 0;
       rxreq_now = 0;
@@ -622,6 +646,7 @@ package c2c_ref_model_pkg;
         on_txrsp(o.txrsp_flit);
       on_credits(o);
       update_windows();
+      update_line_turns();
     endfunction
 
     function void check_reset_values(core_out_t o);
@@ -791,6 +816,10 @@ package c2c_ref_model_pkg;
       end
       if (!has_dat && ty[3] != SLOT_NONE)
         fail("link_tx container without read data uses slot 3");
+      if (!has_dat && !(ty[2] inside {SLOT_NONE, SLOT_SNP}))
+        fail($sformatf("link_tx container without read data has type %0d in slot 2, the snoop slot", ty[2]));
+      if (!has_dat && (ty[0] == SLOT_SNP || ty[1] == SLOT_SNP))
+        fail("link_tx container without read data has a snoop outside slot 2");
       n_own = 0;
       n_rest = 0;
       n_snp = 0;
@@ -804,18 +833,32 @@ package c2c_ref_model_pkg;
           continue;
         if (ty[k] == SLOT_RSP) begin
           rsp_t r = unpack_rsp(get_rsp(c, k));
+          int source = on_link_rsp(r);
           singles++;
-          case (on_link_rsp(r))
+          case (source)
             0: n_own++;
             1: n_rest++;
             default: ;
           endcase
+          // Without read data, restored responses go in slot 0 and the
+          // gateway's own in slot 1
+          if (!has_dat && k == 0 && source == 0)
+            fail($sformatf("gateway response %s in slot 0, the slot of restored responses", rsp_str(r)));
+          if (!has_dat && k == 1 && source == 1)
+            fail($sformatf("restored response %s in slot 1, the slot of the gateway's own", rsp_str(r)));
+          if (has_dat && log_turns)
+            slot3_log.push_back(source == 0 ? 1 : 0);
         end else if (ty[k] == SLOT_SNP) begin
           singles++;
           n_snp++;
           on_link_snp(unpack_snp(get_snp(c, k)));
-        end
+          if (has_dat && log_turns)
+            slot3_log.push_back(2);
+        end else if (has_dat && log_turns)
+          slot3_log.push_back(-1);
       end
+      if (!has_dat && n_rest + n_own + n_snp == 3)
+        hit("link_tx_slots_by_source");
       if (!has_dat && (n_own > 1 || n_rest > 1 || n_snp > 1))
         fail($sformatf("link_tx container carries two flits of one source (own %0d restored %0d snoop %0d)",
                        n_own, n_rest, n_snp));
@@ -851,6 +894,12 @@ package c2c_ref_model_pkg;
       if (now - x.t_in > 0)
         hit("read_data_placed");
       t = x.t;
+      if (t.lreq.order != 0 && t.lreq.expcompack) begin
+        if (!t.rr_in || t.rr_cycle >= now)
+          fail($sformatf("read data placed before the ReadReceipt of its ordered read was restored: %s", txn_str(t)));
+        else if (t.rr_cycle > x.t_in)
+          hit("read_data_waited_for_receipt");
+      end
       t.beats_placed++;
       t.last_homenid = x.dat.homenid;
       t.last_dbid = x.dat.dbid;
@@ -1186,6 +1235,8 @@ package c2c_ref_model_pkg;
       end
       if (t.dbid_cycle >= now)
         fail($sformatf("TXDAT write data before the home node's DBID arrived: %s", txn_str(t)));
+      if (write_open != null && write_open != t)
+        fail($sformatf("TXDAT write data of line %0d between the two beats of line %0d", t.line, write_open.line));
       e = t.wbeat[b];
       e.tgtid = t.wtgt;
       e.txnid = t.wdbid;
@@ -1202,10 +1253,55 @@ package c2c_ref_model_pkg;
           && !may_have_missed(snpdat_q[0]))
         fail($sformatf("TXDAT write data of %s sent while snoop data from cycle %0d waits", txn_str(t), snpdat_q[0].t_in));
       t.wsent[b] = 1;
+      t.wsent_cycle[b] = now;
+      write_open = b == 0 ? t : null;
       hit("write_data_sent");
       if (t.wsent[0] && t.wsent[1]) begin
+        line_turn_taken(t);
         free_line(t);
         check_free(t);
+      end
+    endfunction
+
+    // A write line is surely complete inside the gateway once the containers
+    // of both beats have been retired and its DBIDResp has left the RXRSP
+    // ingress queue, as the credits returned for them show
+    function void update_line_turns();
+      for (int l = 0; l < IB_WR_LINES; l++) begin
+        txn_c t = line_tab[l];
+        if (t == null || t.line_sure >= 0 || t.home_retry || !rx_depth_known)
+          continue;
+        if (!(t.wbeat_in[0] && t.wbeat_in[1] && t.dbid_in))
+          continue;
+        if (lrx_granted < RX_CONT_DEPTH + t.wbeat_container[0] || lrx_granted < RX_CONT_DEPTH + t.wbeat_container[1])
+          continue;
+        if (rx_granted[0] < rx_depth + t.dbid_flit)
+          continue;
+        t.line_sure = now + LINE_SLACK;
+        trace($sformatf("write line %0d complete by cycle %0d", l, t.line_sure));
+      end
+    endfunction
+
+    // Complete lines take turns, so no line goes twice while another has
+    // been complete and waiting. The first two lines to start after a line
+    // is complete may have been chosen before it was, so they are not counted.
+    function void line_turn_taken(txn_c t);
+      trace($sformatf("write line %0d sent from cycle %0d", t.line, t.wsent_cycle[0]));
+      for (int l = 0; l < IB_WR_LINES; l++) begin
+        txn_c u = line_tab[l];
+        if (u == null || u == t || u.home_retry || u.wsent[0] || u.line_sure < 0 || u.line_sure >= t.wsent_cycle[0])
+          continue;
+        if (u.chosen_before < 2) begin
+          u.chosen_before++;
+          continue;
+        end
+        if (u.served.exists(t.line))
+          fail($sformatf("TXDAT write line %0d sent twice while line %0d was complete and waiting since cycle %0d",
+                         t.line, u.line, u.line_sure));
+        else begin
+          u.served[t.line] = 1;
+          hit("write_line_waited_turn");
+        end
       end
     endfunction
 
@@ -1219,6 +1315,8 @@ package c2c_ref_model_pkg;
       if (txch_avail[1] <= 0)
         fail("TXRSP flit sent without an L-credit");
       txch_avail[1]--;
+      if (log_turns)
+        txrsp_log.push_back(f.opcode == RSP_COMPACK ? 0 : 1);
       if (f.opcode == RSP_COMPACK)
         on_compack(f);
       else if (f.opcode inside {RSP_SNPRESP, RSP_SNPRESPFWDED})
@@ -1236,6 +1334,8 @@ package c2c_ref_model_pkg;
                            f.tgtid, f.txnid, now, ack_q[i].earliest - 1));
           if (!node_ok(f.srcid, now - 256, now))
             fail($sformatf("CompAck SrcID %02h is not CTRL.NODE_ID", f.srcid));
+          if (f.qos != 0 || f.resperr != 0 || f.resp != 0 || f.fwdstate != 0 || f.dbid != 0 || f.pcrdtype != 0)
+            fail($sformatf("CompAck has fields that must be 0: %s", rsp_str(f)));
           ack_q.delete(i);
           hit("compack");
           return;
@@ -1305,6 +1405,7 @@ package c2c_ref_model_pkg;
 
     function void rx_grant(int ch);
       rx_out[ch]++;
+      rx_granted[ch]++;
       if (rx_out[ch] > 12)
         fail($sformatf("RX channel %0d has %0d L-credits outstanding, more than any ingress queue", ch, rx_out[ch]));
       if (rx_depth_known && rx_out[ch] > rx_depth)
@@ -1357,14 +1458,17 @@ package c2c_ref_model_pkg;
         on_link_rx(i.link_rx_data);
       if (i.rxrsp_flitv) begin
         rx_out[0]--;
+        rx_flits[0]++;
         on_rxrsp(unpack_rsp(i.rxrsp_flit));
       end
       if (i.rxdat_flitv) begin
         rx_out[1]--;
+        rx_flits[1]++;
         on_rxdat(unpack_dat(i.rxdat_flit));
       end
       if (i.rxsnp_flitv) begin
         rx_out[2]--;
+        rx_flits[2]++;
         on_rxsnp(unpack_snp(i.rxsnp_flit));
       end
     endfunction
@@ -1509,6 +1613,7 @@ package c2c_ref_model_pkg;
       t.wbeat[b] = d;
       t.wbeat_in[b] = 1;
       t.wbeat_cycle[b] = now;
+      t.wbeat_container[b] = lrx_sent;
       if (t.home_retry)
         check_free(t);
     endfunction
@@ -1574,6 +1679,7 @@ package c2c_ref_model_pkg;
             t.comp_in = 1;
             t.dbid_in = 1;
             t.dbid_cycle = now;
+            t.dbid_flit = rx_flits[0];
             t.wtgt = r.srcid;
             t.wdbid = r.dbid;
             expect_restored(t, r, RSP_COMP);
@@ -1587,6 +1693,7 @@ package c2c_ref_model_pkg;
           if (t.kind == KIND_W) begin
             t.dbid_in = 1;
             t.dbid_cycle = now;
+            t.dbid_flit = rx_flits[0];
             t.wtgt = r.srcid;
             t.wdbid = r.dbid;
             hit(t.wbeat_in[0] && t.wbeat_in[1] ? "dbid_after_write_data" : "dbid_before_write_data");

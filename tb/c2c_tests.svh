@@ -21,6 +21,7 @@ task automatic traffic_default();
   remote.snp_data_percent = 30;
   remote.tx_limit = 8;
   remote.tx_hold = 0;
+  remote.tx_gap = 0;
   remote.hold_link = 0;
   remote.eca_percent = 50;
   remote.order_percent = 40;
@@ -40,10 +41,12 @@ task automatic traffic_default();
   home.wb_snoop_first = 0;
   home.receipt_late_percent = 30;
   home.alt_target_percent = 25;
+  home.rettosrc_percent = 20;
   home.grant_gap = -1;
   home.retry_addrs.delete();
   home.tx_target = '{8, 8, 8};
   home.tx_hold = '{0, 0, 0};
+  home.tx_gap = 0;
   home.rx_hold = '{0, 0, 0};
 endtask
 
@@ -457,6 +460,7 @@ task automatic test_snoop();
   run_for(1500);
   drain();
   need("snoop_response_sent", 50);
+  need("link_tx_slots_by_source", 20);
   check_idle_registers();
 endtask
 
@@ -514,6 +518,7 @@ task automatic test_starve();
   need_starve("rxrsp");
   need_starve("rxdat");
   need_starve("rxsnp");
+  need("write_line_waited_turn", 100);
   check_idle_registers();
 endtask
 
@@ -564,6 +569,18 @@ task automatic test_regs();
   end
   foreach (reg_list[i])
     apb_check(reg_list[i], 1);
+
+  // Transfers with no idle cycle between them, each setup phase right after
+  // the access phase before it
+  @(posedge clk_apb);
+  for (int i = 40; i < 48; i++) begin
+    apb_write(REG_NODE_MAP + 12'(4 * i), 32'h0000_0020 + 32'(i), 4'hF, 1);
+    apb_check(REG_NODE_MAP + 12'(4 * i), 0, 1);
+    apb_write(REG_NODE_MAP + 12'(4 * i), 32'h0000_0060 - 32'(i), 4'hF, 1);
+  end
+  for (int i = 40; i < 48; i++)
+    apb_check(REG_NODE_MAP + 12'(4 * i), 0, 1);
+  apb_check(REG_CTRL, 0, 1);
 
   // Node map and CTRL writes while snoops and responses are in flight
   traffic_default();
@@ -824,10 +841,21 @@ task automatic apb_read_around_reset(input bit [11:0] addr, output bit normal);
     model.apb_read_check(addr, d, e, 0, t0, cycle);
 endtask
 
-task automatic core_reset_pulse(real offset, int hold_cycles);
+// With grant_to_fall the crosspoint first lets the gateway spend its TX
+// credits, then grants on every TX channel in each cycle up to and past the
+// fall, and after the reset only one credit per channel. A credit granted
+// before the reset and kept through it shows as a flit without a credit.
+task automatic core_reset_pulse(real offset, int hold_cycles, bit grant_to_fall = 0);
   bit normal;
   bit [31:0] r;
   bit e;
+  if (grant_to_fall) begin
+    home.tx_hold = '{1, 1, 1};
+    wait_cycles(40);
+    home.tx_target = '{15, 15, 15};
+    home.tx_hold = '{0, 0, 0};
+    wait_cycles(1);
+  end
   @(posedge clk_core);
   #(offset) rst_core_n = 0;
   fork
@@ -839,7 +867,10 @@ task automatic core_reset_pulse(real offset, int hold_cycles);
         model.fail("APB write during core reset completed without PSLVERR");
     end
     begin
-      wait_cycles(hold_cycles);
+      wait_cycles(4);
+      if (grant_to_fall)
+        home.tx_target = '{1, 1, 1};
+      wait_cycles(hold_cycles - 4);
     end
   join
   @(posedge clk_core);
@@ -880,10 +911,16 @@ task automatic test_core_reset();
   home.tx_target = '{8, 8, 8};
   core_reset_pulse(0.45, 5);
   run_for(400);
+  remote.tx_limit = 8;
+  core_reset_pulse(0.52, 6, 1);
+  run_for(300);
+  home.tx_target = '{8, 8, 8};
+  run_for(200);
   drain();
   need("pslverr_in_core_reset", 3);
-  need("first_credit_in_time", 4);
-  need("rx_depth_learnt", 4);
+  need("first_credit_in_time", 5);
+  need("rx_depth_learnt", 5);
+  need("tx_credit_at_reset_fall", 6);
   check_idle_registers();
 endtask
 
@@ -1191,9 +1228,112 @@ task automatic case_receipt_late();
   finish_case("late ReadReceipts", 1500);
 endtask
 
+// CompAcks and snoop responses wait for TXRSP from the first cycle after
+// reset. Credits then come one at a time, far enough apart for both sources
+// to refill, and the two kinds must alternate from a CompAck.
+task automatic case_txrsp_turns();
+  string kind[2] = '{"CompAck", "snoop response"};
+  traffic_default();
+  home.tx_hold[1] = 1;
+  home.rd_forms = 7'(1 << RF_COMPDATA);
+  home.rettosrc_percent = 0;
+  remote.snp_data_percent = 0;
+  for (int k = 0; k < 6; k++)
+    void'(remote.issue(OP_READSHARED, 7'(k), remote.fresh_addr(), 1));
+  for (int k = 0; k < 6; k++)
+    void'(home.send_snoop(7'(k), remote.fresh_addr(), 5'h01, cycle + k));
+  wait_cycles(200);
+  if (model.ack_q.size() < 5 || model.snprsp_q.size() < 5)
+    model.fail($sformatf("TXRSP turns: %0d CompAcks and %0d snoop responses waiting, 5 of each needed",
+                         model.ack_q.size(), model.snprsp_q.size()));
+  model.txrsp_log.delete();
+  model.log_turns = 1;
+  home.tx_gap = 6;
+  home.tx_hold[1] = 0;
+  wait_cycles(80);
+  model.log_turns = 0;
+  if (model.txrsp_log.size() < 8)
+    model.fail($sformatf("TXRSP turns: %0d flits sent, 8 expected", model.txrsp_log.size()));
+  else
+    for (int k = 0; k < 8; k++)
+      if (model.txrsp_log[k] != k % 2) begin
+        model.fail($sformatf("TXRSP flit %0d after reset is a %s, expected a %s (CompAck first, then in turns)",
+                             k, kind[model.txrsp_log[k]], kind[k % 2]));
+        break;
+      end
+  model.hit("txrsp_turns_checked");
+  home.tx_gap = 0;
+  finish_case("TXRSP turns after reset", 600);
+endtask
+
+// Read data with all three single-slot sources waiting behind a link with
+// no credit. Released one container at a time, slot 3 goes to each source
+// in turn.
+task automatic case_slot3_turns();
+  string source[4] = '{"none", "restored", "own", "snoop"};
+  int own_waiting;
+  traffic_default();
+  home.rd_forms = 7'(1 << RF_COMPDATA);
+  home.wr_forms = 6'(1 << WF_COMPDBID);
+  home.lat_min = 0;
+  home.lat_max = 2;
+  home.rettosrc_percent = 0;
+  remote.snp_data_percent = 0;
+  remote.eca_percent = 0;
+  remote.tx_hold = 1;
+
+  // One snoop per link credit that the gateway holds
+  for (int k = 0; k < remote.tx_limit; k++)
+    void'(home.send_snoop(7'd3, remote.fresh_addr(), 5'h01, cycle + k));
+  wait_cycles(60);
+
+  for (int k = 0; k < 8; k++)
+    void'(remote.issue(OP_READNOSNP, 7'(k), remote.fresh_addr(), 0));
+  for (int k = 0; k < 8; k++)
+    void'(remote.issue(OP_CLEANSHARED, 7'(k), remote.fresh_addr(), 0));
+  for (int k = 0; k < 8; k++)
+    void'(home.send_snoop(7'(k), remote.fresh_addr(), 5'h01, cycle + k));
+  for (int k = 0; k < 8; k++)
+    void'(remote.issue(OP_WRITENOSNPFULL, 7'(k), remote.fresh_addr(), 0));
+  wait_cycles(200);
+  own_waiting = 0;
+  foreach (model.pend[i])
+    if (model.pend[i].kind == KIND_W && !model.pend[i].own_seen)
+      own_waiting++;
+  if (model.rd_q.size() < 8 || model.rsp_q.size() < 6 || own_waiting < 4 || model.snp_q.size() < 6)
+    model.fail($sformatf("slot 3 turns: %0d beats, %0d restored, %0d own and %0d snoops waiting",
+                         model.rd_q.size(), model.rsp_q.size(), own_waiting, model.snp_q.size()));
+  model.slot3_log.delete();
+  model.log_turns = 1;
+  remote.tx_gap = 6;
+  remote.tx_hold = 0;
+  wait_cycles(60);
+  model.log_turns = 0;
+  if (model.slot3_log.size() < 6)
+    model.fail($sformatf("slot 3 turns: %0d containers with read data, 6 expected", model.slot3_log.size()));
+  else
+    for (int k = 0; k + 2 < 6; k++) begin
+      int a = model.slot3_log[k];
+      int b = model.slot3_log[k + 1];
+      int c = model.slot3_log[k + 2];
+      if (a < 0 || b < 0 || c < 0 || a == b || b == c || a == c) begin
+        model.fail($sformatf("slot 3 of read data containers %0d to %0d holds %s, %s and %s, expected three different sources",
+                             k, k + 2, source[a + 1], source[b + 1], source[c + 1]));
+        break;
+      end
+    end
+  model.hit("slot3_turns_checked");
+  remote.tx_gap = 0;
+  finish_case("slot 3 turns", 1000);
+endtask
+
 task automatic test_directed();
   max_cycles = 20000;
+  // No TXRSP credit until the first case releases them
+  home.tx_hold[1] = 1;
   reset_all();
+  case_txrsp_turns();
+  case_slot3_turns();
 
   // Review findings
   directed_case("DR-01 beats then RespSepData", RF_RSD_AFTER, 0, OP_READSHARED, 0, 0);
@@ -1221,7 +1361,10 @@ task automatic test_directed();
   case_receipt_late();
 
   drain();
-  need("directed_case_done", 21);
+  need("directed_case_done", 23);
+  need("txrsp_turns_checked");
+  need("slot3_turns_checked");
+  need("read_data_waited_for_receipt", 5);
   need("snoop_after_completion", 6);
   need("home_retry_restored", 10);
   need("readreceipt_after_data", 5);
