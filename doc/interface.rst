@@ -278,7 +278,10 @@ of reset.
 5.3 L-credits
 -------------
 
-The gateway counts up to 15 L-credits on each TX channel. Each ingress
+The gateway counts up to 15 L-credits on each TX channel. An L-credit
+granted before a core reset takes effect is lost with the reset, and the
+crosspoint, reset by the same rst_core_n, grants none again until the TX
+link is in RUN. Each ingress
 queue holds INGRESS_DEPTH flits (6 to 12, set in the top module), and the
 L-credit loop closes within 6 cycles (credit register, crosspoint
 turn-around, flit register, queue write), so full rate holds from a depth
@@ -586,8 +589,9 @@ A line's data is sent on TXDAT once both its beats are in and its DBID
 part is done, whichever comes later: DataID 0 first, then DataID 2, with
 TgtID and TxnID set to the kept target and DBID, SrcID CTRL.NODE_ID,
 HomeNID 0 and DBID 0. Every other field is as received. Lines whose data
-is complete take turns on TXDAT, and snoop data beats may come between
-the two beats of one line.
+is complete take turns on TXDAT in round robin by line index, and snoop
+data beats may come between the two beats of one line, but beats of
+another write line may not.
 
 If the home node answers a write with RetryAck, the write's data still
 arrives from the link and is dropped. Its entry and line are freed when
@@ -664,7 +668,10 @@ Link containers are filled from four sources: read data, restored
 responses (a home node's PCrdGrant passed on among them), the gateway's
 own responses (DBIDResp, RetryAck, PCrdGrant) and snoops. Each source keeps its own order. When read data is ready, a
 container holds one data flit in slots 0 to 2 and one single-slot flit in
-slot 3, which the single-slot sources take in turns. Otherwise it holds up
+slot 3, which the single-slot sources take in turns in the order
+restored responses, own responses, snoops, starting with restored
+responses after reset. The turn moves only with containers that carry read
+data. Otherwise it holds up
 to three single-slot flits, one from each source: restored responses in
 slot 0, the gateway's own responses in slot 1 and snoops in slot 2, with
 NONE in a slot whose source has nothing. A container is sent only with a
@@ -674,7 +681,8 @@ link credit.
 -----------------
 
 TXRSP carries CompAck and snoop responses, which take turns when both
-wait, starting with CompAck after reset. TXDAT carries snoop response data before write data. Each flit
+wait, starting with CompAck after reset. The turn moves with every flit
+sent. TXDAT carries snoop response data before write data. Each flit
 leaves only with an L-credit.
 
 8 Requests that meet

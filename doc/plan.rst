@@ -254,3 +254,50 @@ counterexample became a specification change and a testbench case. The
 self-checking testbench was written from the specification alone,
 separately from the RTL, and compares every link and mesh output with the
 reference model.
+
+10.1 Bench runs
+---------------
+
+The bench has twelve runs, listed below. Together they simulate in about
+9 s with Verilator (commit db2fc32).
+
+.. table:: Bench runs
+
+   ===================  ==============================================================
+   Run                  Content
+   ===================  ==============================================================
+   workload             both directions at full rate, four throughput figures over one
+                        window, both latencies idle and with back-pressure
+   forms                every response form and order, back-to-back allocation with
+                        entries freeing below the prepared indices
+   retry                tracker and write lines exhausted with retries by class, a home
+                        node that retries every first request
+   snoop                CleanUnique against a snoop to the same line at full outbound
+                        rate, write-backs against snoops with ib full
+   starve               credit starvation on the link and on every mesh channel
+   regs                 register map, strobes, unmapped addresses, node map and CTRL
+                        writes during traffic, back-to-back APB transfers
+   errors               every error flag, the interrupt and its enables
+   core_reset           rst_core_n alone in mid-traffic three times, then an access in
+                        the first cycle after
+   apb_reset            rst_apb_n alone, a write held through it and one cut by it,
+                        then an access in the first cycle after
+   directed             the Murphi counterexamples and the review findings' cases
+   random, seeds 1, 2   all settings drawn at random
+   ===================  ==============================================================
+
+10.2 Mutants
+------------
+
+Of the 30 mutants drawn over all modules all are caught, and of the 20 in
+control logic 18 are caught (commit db2fc32). The two survivors change
+nothing that a compliant partner can see. Survivor 91 removes the reset of
+the register that holds a TXDAT L-credit for one cycle. That register
+copies lcrdv every cycle, so after a reset of at least 4 cycles it can
+only hold a credit granted in the cycle before the last reset edge, when a
+crosspoint that shares rst_core_n is itself in reset. Survivor 103 inverts
+the APB setup-phase test, so the held address and data load in the access
+phase too. APB4 holds them stable through the access phase, and the core
+samples them at least two clk_core edges after the request rises, so the
+values are the same. Both were tried against the bench with the mutation
+in place, and every run passed.
