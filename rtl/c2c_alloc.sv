@@ -111,6 +111,7 @@ module c2c_alloc
   logic [1:0]           own_write_pointer;
   logic [1:0]           own_read_pointer;
   logic [2:0]           own_count;
+  logic [2:0]           own_count_next;
   logic                 own_room1;
   logic                 own_room2;
   logic                 push_request;
@@ -341,11 +342,11 @@ module c2c_alloc
   // --------------------------------------------------------------------------
   // Own response queue
   // --------------------------------------------------------------------------
-  assign own_room1 = own_count <= 3'(OWN_DEPTH - 1);
-  assign own_room2 = own_count <= 3'(OWN_DEPTH - 2);
-
+  // The valid and room flags are registered beside the count, as they gate
+  // the packer and the allocation decision.
   assign push_request = write_taken || retry;
   assign push_grant   = grant;
+  assign own_count_next = own_count + 3'(push_request) + 3'(push_grant) - 3'(own_pop);
 
   assign request_entry.kind      = retry ? OWN_RETRYACK : OWN_DBIDRESP;
   assign request_entry.tgtid     = req_flit[REQ_SRCID_LSB +: NODEID_W];
@@ -359,19 +360,24 @@ module c2c_alloc
   assign grant_entry.line      = '0;
   assign grant_entry.pcrd_type = grant_class;
 
-  assign own_head  = own_queue[own_read_pointer];
-  assign own_valid = own_count != '0;
-  assign own_pop   = own_valid && own_ready;
+  assign own_head = own_queue[own_read_pointer];
+  assign own_pop  = own_valid && own_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       own_write_pointer <= '0;
       own_read_pointer  <= '0;
       own_count         <= '0;
+      own_valid         <= 1'b0;
+      own_room1         <= 1'b1;
+      own_room2         <= 1'b1;
     end else begin
       own_write_pointer <= own_write_pointer + 2'(push_request) + 2'(push_grant);
       own_read_pointer  <= own_read_pointer + 2'(own_pop);
-      own_count         <= own_count + 3'(push_request) + 3'(push_grant) - 3'(own_pop);
+      own_count         <= own_count_next;
+      own_valid         <= own_count_next != '0;
+      own_room1         <= own_count_next <= 3'(OWN_DEPTH - 1);
+      own_room2         <= own_count_next <= 3'(OWN_DEPTH - 2);
     end
   end
 

@@ -17,11 +17,15 @@ module c2c_completion
   // rsp_restore
   input  logic                rsp_event_valid,
   input  logic [ENTRY_W-1:0]  rsp_event_entry,
+  input  logic [15:0]         rsp_event_high,
+  input  logic [15:0]         rsp_event_low,
   input  logic [4:0]          rsp_event_parts,
 
   // link_tx, read data beat placed
   input  logic                beat_event_valid,
   input  logic [ENTRY_W-1:0]  beat_event_entry,
+  input  logic [15:0]         beat_event_high,
+  input  logic [15:0]         beat_event_low,
   input  logic                beat_event_second,
   input  logic                beat_event_separate,
   input  logic                beat_event_comp_ack,
@@ -31,6 +35,8 @@ module c2c_completion
   // link_tx, Comp of a dataless entry or RespSepData placed
   input  logic                placed_event_valid,
   input  logic [ENTRY_W-1:0]  placed_event_entry,
+  input  logic [15:0]         placed_event_high,
+  input  logic [15:0]         placed_event_low,
   input  logic [3:0]          placed_event_parts,
   input  logic                placed_event_comp_ack,
   input  logic [NODEID_W-1:0] placed_event_tgtid,
@@ -39,6 +45,8 @@ module c2c_completion
   // ib, write data sent or dropped
   input  logic                data_event_valid,
   input  logic [ENTRY_W-1:0]  data_event_entry,
+  input  logic [15:0]         data_event_high,
+  input  logic [15:0]         data_event_low,
 
   // Entry state
   output logic [ENTRIES-1:0]  entry_valid,
@@ -83,6 +91,8 @@ module c2c_completion
 
   logic [SOURCES-1:0]  event_valid;
   logic [ENTRY_W-1:0]  event_entry [SOURCES];
+  logic [15:0]         event_high [SOURCES];
+  logic [15:0]         event_low [SOURCES];
   logic [SOURCES-1:0]  freed;
   logic [SOURCES-1:0]  freed_first;
   logic [SOURCES-1:0]  freed_q;
@@ -112,9 +122,23 @@ module c2c_completion
   assign event_entry[RSP]    = rsp_event_entry;
   assign event_entry[DATA]   = data_event_entry;
 
+  // The sources register each entry also as two one-hot halves
+  assign event_high[BEAT]    = beat_event_high;
+  assign event_high[PLACED]  = placed_event_high;
+  assign event_high[RSP]     = rsp_event_high;
+  assign event_high[DATA]    = data_event_high;
+
+  assign event_low[BEAT]     = beat_event_low;
+  assign event_low[PLACED]   = placed_event_low;
+  assign event_low[RSP]      = rsp_event_low;
+  assign event_low[DATA]     = data_event_low;
+
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      hit[source] = decode(event_valid[source], event_entry[source]);
+      for (int index = 0; index < ENTRIES; index++) begin
+        hit[source][index] = event_valid[source] && event_high[source][index / 16] &&
+                             event_low[source][index % 16];
+      end
     end
     alloc_hit = decode(alloc_valid, alloc_entry);
   end

@@ -39,9 +39,8 @@ module c2c_dat_restore
   logic                take;
   logic                stage_valid;
   logic [DAT_W-1:0]    stage_flit;
-  logic [NODEID_W-1:0] stage_mapped_srcid;
-  logic [NODEID_W-1:0] stage_mapped_homenid;
   logic                stage_clk;
+  logic [NODEID_W-1:0] mapped_srcid;
 
   logic [3:0]          opcode;
   logic                indexed;
@@ -73,14 +72,17 @@ module c2c_dat_restore
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_flit           <= dat_flit;
-    stage_mapped_srcid   <= node_map[dat_flit[DAT_SRCID_LSB +: 6]*NODEID_W +: NODEID_W];
-    stage_mapped_homenid <= node_map[dat_flit[DAT_HOMENID_LSB +: 6]*NODEID_W +: NODEID_W];
+    stage_flit <= dat_flit;
   end
 
   // --------------------------------------------------------------------------
   // Check and restore
   // --------------------------------------------------------------------------
+  // The node map is read from the stage register, to keep its select off
+  // the ingress queue's output mux.
+  assign mapped_srcid        = node_map[stage_flit[DAT_SRCID_LSB +: 6]*NODEID_W +: NODEID_W];
+  assign push_mapped_homenid = node_map[stage_flit[DAT_HOMENID_LSB +: 6]*NODEID_W +: NODEID_W];
+
   assign opcode     = stage_flit[DAT_OPCODE_LSB +: 4];
   assign indexed    = entry_valid && stage_flit[DAT_TXNID_LSB + ENTRY_W +: 4] == 4'b0000;
   assign read_data  = opcode == DAT_COMPDATA || opcode == DAT_DATASEPRESP;
@@ -91,14 +93,13 @@ module c2c_dat_restore
     push_flit = stage_flit;
     push_flit[DAT_TGTID_LSB +: NODEID_W] = entry_srcid;
     push_flit[DAT_TXNID_LSB +: TXNID_W]  = entry_txnid;
-    push_flit[DAT_SRCID_LSB +: NODEID_W] = stage_mapped_srcid;
+    push_flit[DAT_SRCID_LSB +: NODEID_W] = mapped_srcid;
     push_flit[DAT_BE_LSB +: BE_W]        = '1;
   end
 
-  assign push_valid          = stage_valid && forward;
-  assign push_mapped_homenid = stage_mapped_homenid;
-  assign push_entry          = stage_flit[DAT_TXNID_LSB +: ENTRY_W];
-  assign push_exp_comp_ack   = entry_exp_comp_ack;
+  assign push_valid        = stage_valid && forward;
+  assign push_entry        = stage_flit[DAT_TXNID_LSB +: ENTRY_W];
+  assign push_exp_comp_ack = entry_exp_comp_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -5,7 +5,7 @@
 module c2c_gateway
   import c2c_pkg::*;
 #(
-  parameter int INGRESS_DEPTH = 8
+  parameter int INGRESS_DEPTH = 6
 ) (
   // Clocks and resets
   input  logic               clk_core,
@@ -196,9 +196,13 @@ module c2c_gateway
   // Completion events
   logic                            rsp_event_valid;
   logic [ENTRY_W-1:0]              rsp_event_entry;
+  logic [15:0]                     rsp_event_high;
+  logic [15:0]                     rsp_event_low;
   logic [4:0]                      rsp_event_parts;
   logic                            beat_event_valid;
   logic [ENTRY_W-1:0]              beat_event_entry;
+  logic [15:0]                     beat_event_high;
+  logic [15:0]                     beat_event_low;
   logic                            beat_event_second;
   logic                            beat_event_separate;
   logic                            beat_event_comp_ack;
@@ -206,12 +210,16 @@ module c2c_gateway
   logic [TXNID_W-1:0]              beat_event_txnid;
   logic                            placed_event_valid;
   logic [ENTRY_W-1:0]              placed_event_entry;
+  logic [15:0]                     placed_event_high;
+  logic [15:0]                     placed_event_low;
   logic [3:0]                      placed_event_parts;
   logic                            placed_event_comp_ack;
   logic [NODEID_W-1:0]             placed_event_tgtid;
   logic [TXNID_W-1:0]              placed_event_txnid;
   logic                            data_event_valid;
   logic [ENTRY_W-1:0]              data_event_entry;
+  logic [15:0]                     data_event_high;
+  logic [15:0]                     data_event_low;
 
   // Inbound buffer
   logic                            dbid_valid;
@@ -402,9 +410,13 @@ module c2c_gateway
     .entry_b_ordered       (entry_b_ordered),
     .rsp_event_valid       (rsp_event_valid),
     .rsp_event_entry       (rsp_event_entry),
+    .rsp_event_high        (rsp_event_high),
+    .rsp_event_low         (rsp_event_low),
     .rsp_event_parts       (rsp_event_parts),
     .beat_event_valid      (beat_event_valid),
     .beat_event_entry      (beat_event_entry),
+    .beat_event_high       (beat_event_high),
+    .beat_event_low        (beat_event_low),
     .beat_event_second     (beat_event_second),
     .beat_event_separate   (beat_event_separate),
     .beat_event_comp_ack   (beat_event_comp_ack),
@@ -412,12 +424,16 @@ module c2c_gateway
     .beat_event_txnid      (beat_event_txnid),
     .placed_event_valid    (placed_event_valid),
     .placed_event_entry    (placed_event_entry),
+    .placed_event_high     (placed_event_high),
+    .placed_event_low      (placed_event_low),
     .placed_event_parts    (placed_event_parts),
     .placed_event_comp_ack (placed_event_comp_ack),
     .placed_event_tgtid    (placed_event_tgtid),
     .placed_event_txnid    (placed_event_txnid),
     .data_event_valid      (data_event_valid),
     .data_event_entry      (data_event_entry),
+    .data_event_high       (data_event_high),
+    .data_event_low        (data_event_low),
     .push_check_entry      (ob_push_check_entry),
     .push_receipt_done     (ob_push_receipt_done),
     .fetch_check_entry     (ob_fetch_check_entry),
@@ -456,6 +472,8 @@ module c2c_gateway
     .line_release       (line_release),
     .data_event_valid   (data_event_valid),
     .data_event_entry   (data_event_entry),
+    .data_event_high    (data_event_high),
+    .data_event_low     (data_event_low),
     .error_wdata_line   (error_wdata_line),
     .error_map_miss     (error_data_map_miss)
   );
@@ -556,6 +574,8 @@ module c2c_gateway
     .out_ready          (restored_take),
     .event_valid        (rsp_event_valid),
     .event_entry        (rsp_event_entry),
+    .event_high         (rsp_event_high),
+    .event_low          (rsp_event_low),
     .event_parts        (rsp_event_parts),
     .dbid_valid         (dbid_valid),
     .dbid_line          (dbid_line),
@@ -675,6 +695,8 @@ module c2c_gateway
     .comp_ack_room         (comp_ack_room),
     .beat_event_valid      (beat_event_valid),
     .beat_event_entry      (beat_event_entry),
+    .beat_event_high       (beat_event_high),
+    .beat_event_low        (beat_event_low),
     .beat_event_second     (beat_event_second),
     .beat_event_separate   (beat_event_separate),
     .beat_event_comp_ack   (beat_event_comp_ack),
@@ -682,6 +704,8 @@ module c2c_gateway
     .beat_event_txnid      (beat_event_txnid),
     .placed_event_valid    (placed_event_valid),
     .placed_event_entry    (placed_event_entry),
+    .placed_event_high     (placed_event_high),
+    .placed_event_low      (placed_event_low),
     .placed_event_parts    (placed_event_parts),
     .placed_event_comp_ack (placed_event_comp_ack),
     .placed_event_tgtid    (placed_event_tgtid),

@@ -41,6 +41,8 @@ module c2c_ib
   output logic [LINE_W-1:0]               line_release,
   output logic                            data_event_valid,
   output logic [ENTRY_W-1:0]              data_event_entry,
+  output logic [15:0]                     data_event_high,
+  output logic [15:0]                     data_event_low,
 
   output logic                            error_wdata_line,
   output logic                            error_map_miss
@@ -92,6 +94,8 @@ module c2c_ib
   logic [5:0]          map_mesh_id;
   logic                snoop_write;
   logic                snoop_accept;
+  logic                search_valid;
+  logic [MAP_ENTRIES-1:0] search_match;
   beat_side_t          input_beat_side;
 
   // Snoop beats, pointers count modulo 32
@@ -119,24 +123,29 @@ module c2c_ib
   logic                load_next;
   logic                next_valid;
   logic [LINE_W-1:0]   next_line;
+  logic [LINES-1:0]    next_select;
 
-  // Line being sent
+  // Line being sent, also as a one-hot select of its side store words
   logic                current_valid;
   logic [LINE_W-1:0]   current_line;
+  logic [LINES-1:0]    current_select;
   logic                current_second;
   logic                load_current;
+  beat_side_t          current_side [2];
+  logic [NODEID_W-1:0] current_tgtid;
+  logic [DBID_W-1:0]   current_dbid;
+  logic [ENTRY_W-1:0]  current_entry;
 
   // Item on the macro output
   logic                out_valid;
   logic                out_snoop;
   logic                out_second;
   logic [LINE_W-1:0]   out_line;
-  logic [6:0]          out_word;
+  logic [ENTRY_W-1:0]  out_entry;
   logic [HEADER_W-1:0] out_header;
 
   logic                accept;
   logic                advance;
-  logic                hold;
   logic                issue;
   logic                issue_snoop;
   logic [6:0]          issue_word;
@@ -150,6 +159,8 @@ module c2c_ib
   logic [LINE_W-1:0]   drop_pick;
   logic                drop;
   logic                drop_found;
+  logic [ENTRY_W-1:0]  drop_entry;
+  logic [ENTRY_W-1:0]  done_entry;
 
   // --------------------------------------------------------------------------
   // Registered allocation
@@ -162,20 +173,20 @@ module c2c_ib
     end
   end
 
+  // Taken every cycle, so that the allocation decision drives no enable
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      alloc_q_line  <= alloc_line;
-      alloc_q_entry <= alloc_entry;
-    end
+    alloc_q_line  <= alloc_line;
+    alloc_q_entry <= alloc_entry;
   end
 
   // --------------------------------------------------------------------------
   // Data from the link
   // --------------------------------------------------------------------------
   // Write data is always taken, kept or dropped. Snoop data waits in link_rx
-  // while all 16 beat buffers are in use.
+  // while all 16 beat buffers are in use, and in the cycle after a snoop
+  // beat, while that beat's target is searched.
   assign snoop_room = (snoop_write_pointer - snoop_free_pointer) != 5'(SNOOP_BEATS);
-  assign dat_ready  = !dat_snoop || snoop_room;
+  assign dat_ready  = !dat_snoop || (snoop_room && !search_valid);
   assign take       = dat_valid && dat_ready;
 
   assign write_txnid   = dat_flit[DAT_TXNID_LSB +: TXNID_W];
@@ -187,18 +198,41 @@ module c2c_ib
                          !(write_second ? beat1_in[write_line] : beat0_in[write_line]);
   assign write_accept  = take && !dat_snoop && write_line_ok;
 
-  c2c_node_map_search u_map_search (
-    .node_map     (node_map),
-    .link_side_id (dat_flit[DAT_TGTID_LSB +: NODEID_W]),
-    .hit          (map_hit),
-    .mesh_id      (map_mesh_id)
-  );
+  // Snoop data and its header are written to the free slot in the cycle it
+  // is taken, and the node map entries that match its target are registered.
+  // The lowest match is picked in the next cycle, and only then do the
+  // slot's target and the slot pointer follow, so the node map search is
+  // spread over two cycles.
+  assign snoop_write = take && dat_snoop;
 
-  // Snoop data is written to the free slot before the search is done, and
-  // only the slot pointer waits for the hit, to keep the search off the
-  // macro and clock gate enables.
-  assign snoop_write  = take && dat_snoop;
-  assign snoop_accept = snoop_write && map_hit;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_valid <= 1'b0;
+    end else begin
+      search_valid <= snoop_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < MAP_ENTRIES; index++) begin
+      if (snoop_write) begin
+        search_match[index] <= node_map[index*NODEID_W +: NODEID_W] == dat_flit[DAT_TGTID_LSB +: NODEID_W];
+      end
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  c2c_lowest_one #(
+    .WIDTH (MAP_ENTRIES)
+  ) u_map_pick (
+    .request (search_match),
+    .found   (map_hit),
+    .onehot  (),
+    .index   (map_mesh_id)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign snoop_accept = search_valid && map_hit;
 
   assign macro_write         = write_accept || snoop_write;
   assign macro_write_address = dat_snoop ? SNOOP_BASE + 7'(snoop_write_pointer[3:0])
@@ -210,7 +244,7 @@ module c2c_ib
       error_map_miss   <= 1'b0;
     end else begin
       error_wdata_line <= take && !dat_snoop && !write_line_ok;
-      error_map_miss   <= take && dat_snoop && !map_hit;
+      error_map_miss   <= search_valid && !map_hit;
     end
   end
 
@@ -262,32 +296,41 @@ module c2c_ib
   // --------------------------------------------------------------------------
   // Snoop beat headers
   // --------------------------------------------------------------------------
-  // The header is kept as it will be sent: TgtID turned back into a mesh
-  // node ID and SrcID set when the beat is read.
-  logic [HEADER_W-1:0] input_snoop_header;
-
-  always_comb begin
-    input_snoop_header = dat_flit[HEADER_W-1:0];
-    input_snoop_header[DAT_TGTID_LSB +: NODEID_W] = {1'b0, map_mesh_id};
-  end
+  // The header is kept as it will be sent, with TgtID turned back into a
+  // mesh node ID a cycle later. SrcID is set when the beat is read.
+  localparam int UPPER_W = HEADER_W - DAT_TGTID_LSB - NODEID_W;
 
   for (genvar beat = 0; beat < SNOOP_BEATS; beat++) begin : g_snoop_side
-    logic side_clk;
+    logic                     header_clk;
+    logic                     target_clk;
+    logic [UPPER_W-1:0]       upper_value;
+    logic [DAT_TGTID_LSB-1:0] lower_value;
+    logic [5:0]               target_value;
 
     c2c_clock_gate u_clock_gate (
       .clk       (clk),
       .enable    (snoop_write && snoop_write_pointer[3:0] == 4'(beat)),
       .scan_en   (scan_en),
-      .gated_clk (side_clk)
+      .gated_clk (header_clk)
     );
 
-    logic [HEADER_W-1:0] header_value;
-
-    always_ff @(posedge side_clk) begin
-      header_value <= input_snoop_header;
+    always_ff @(posedge header_clk) begin
+      upper_value <= dat_flit[HEADER_W-1:DAT_TGTID_LSB + NODEID_W];
+      lower_value <= dat_flit[DAT_TGTID_LSB-1:0];
     end
 
-    assign snoop_header[beat] = header_value;
+    c2c_clock_gate u_target_clock_gate (
+      .clk       (clk),
+      .enable    (snoop_accept && snoop_write_pointer[3:0] == 4'(beat)),
+      .scan_en   (scan_en),
+      .gated_clk (target_clk)
+    );
+
+    always_ff @(posedge target_clk) begin
+      target_value <= map_mesh_id;
+    end
+
+    assign snoop_header[beat] = {upper_value, 1'b0, target_value, lower_value};
   end
 
   // --------------------------------------------------------------------------
@@ -413,7 +456,8 @@ module c2c_ib
 
   always_ff @(posedge clk) begin
     if (load_next) begin
-      next_line <= release_pick;
+      next_line   <= release_pick;
+      next_select <= release_onehot;
     end
   end
 
@@ -438,7 +482,24 @@ module c2c_ib
 
   always_ff @(posedge clk) begin
     if (load_current && next_valid) begin
-      current_line <= next_line;
+      current_line   <= next_line;
+      current_select <= next_select;
+    end
+  end
+
+  // Side store words of the current line
+  always_comb begin
+    current_side[0] = '0;
+    current_side[1] = '0;
+    current_tgtid   = '0;
+    current_dbid    = '0;
+    current_entry   = '0;
+    for (int line = 0; line < LINES; line++) begin
+      current_side[0] = current_side[0] | (beat_side[2*line] & {$bits(beat_side_t){current_select[line]}});
+      current_side[1] = current_side[1] | (beat_side[2*line + 1] & {$bits(beat_side_t){current_select[line]}});
+      current_tgtid   = current_tgtid | (line_tgtid[line] & {NODEID_W{current_select[line]}});
+      current_dbid    = current_dbid | (line_dbid[line] & {DBID_W{current_select[line]}});
+      current_entry   = current_entry | (line_entry[line] & {ENTRY_W{current_select[line]}});
     end
   end
 
@@ -446,14 +507,12 @@ module c2c_ib
   // TXDAT issue
   // --------------------------------------------------------------------------
   // Snoop beats go ahead of write beats. The macro output holds the item
-  // being offered, and it is read again while TXDAT has no credit, because
-  // the output changes on every read.
+  // being offered until the next read, so a read is made only to issue.
   assign snoop_pending = snoop_issue_pointer != snoop_write_pointer;
   assign issue_snoop   = snoop_pending;
 
   assign accept  = out_valid && txdat_ready;
   assign advance = !out_valid || accept;
-  assign hold    = out_valid && !accept;
   assign issue   = advance && (snoop_pending || current_valid);
 
   assign issue_word = issue_snoop ? SNOOP_BASE + 7'(snoop_issue_pointer[3:0])
@@ -461,14 +520,14 @@ module c2c_ib
 
   always_comb begin
     beat_side_t side;
-    side         = beat_side[{current_line, current_second}];
+    side         = current_side[current_second];
     issue_header = '0;
     if (issue_snoop) begin
       issue_header = snoop_header[snoop_issue_pointer[3:0]];
     end else begin
       issue_header[DAT_QOS_LSB +: 4]          = side.qos;
-      issue_header[DAT_TGTID_LSB +: NODEID_W] = line_tgtid[current_line];
-      issue_header[DAT_TXNID_LSB +: TXNID_W]  = line_dbid[current_line];
+      issue_header[DAT_TGTID_LSB +: NODEID_W] = current_tgtid;
+      issue_header[DAT_TXNID_LSB +: TXNID_W]  = current_dbid;
       issue_header[DAT_OPCODE_LSB +: 4]       = side.non_copy_back ? DAT_NONCOPYBACKWRDATA
                                                                    : DAT_COPYBACKWRDATA;
       issue_header[DAT_RESPERR_LSB +: 2]      = side.resperr;
@@ -480,8 +539,8 @@ module c2c_ib
     issue_header[DAT_SRCID_LSB +: NODEID_W] = node_id;
   end
 
-  assign read_enable  = issue || hold;
-  assign read_address = hold ? out_word : issue_word;
+  assign read_enable  = issue;
+  assign read_address = issue_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,7 +549,7 @@ module c2c_ib
       snoop_issue_pointer <= '0;
       snoop_free_pointer  <= '0;
     end else begin
-      out_valid           <= issue || hold;
+      out_valid           <= issue || (out_valid && !accept);
       snoop_write_pointer <= snoop_write_pointer + 5'(snoop_accept);
       snoop_issue_pointer <= snoop_issue_pointer + 5'(issue && issue_snoop);
       snoop_free_pointer  <= snoop_free_pointer + 5'(accept && out_snoop);
@@ -508,7 +567,7 @@ module c2c_ib
     out_snoop  <= issue_snoop;
     out_second <= current_second;
     out_line   <= current_line;
-    out_word   <= issue_word;
+    out_entry  <= current_entry;
     out_header <= issue_header;
   end
 
@@ -546,9 +605,20 @@ module c2c_ib
     end
   end
 
+  always_comb begin
+    drop_entry = '0;
+    for (int line = 0; line < LINES; line++) begin
+      drop_entry = drop_entry | (line_entry[line] & {ENTRY_W{drop_onehot[line]}});
+    end
+  end
+
+  assign done_entry = line_sent ? out_entry : drop_entry;
+
   always_ff @(posedge clk) begin
     line_release     <= line_sent ? out_line : drop_pick;
-    data_event_entry <= line_entry[line_sent ? out_line : drop_pick];
+    data_event_entry <= done_entry;
+    data_event_high  <= 16'd1 << done_entry[7:4];
+    data_event_low   <= 16'd1 << done_entry[3:0];
   end
 
 endmodule

@@ -54,6 +54,8 @@ module c2c_link_tx
   // Placement events
   output logic                beat_event_valid,
   output logic [ENTRY_W-1:0]  beat_event_entry,
+  output logic [15:0]         beat_event_high,
+  output logic [15:0]         beat_event_low,
   output logic                beat_event_second,
   output logic                beat_event_separate,
   output logic                beat_event_comp_ack,
@@ -61,6 +63,8 @@ module c2c_link_tx
   output logic [TXNID_W-1:0]  beat_event_txnid,
   output logic                placed_event_valid,
   output logic [ENTRY_W-1:0]  placed_event_entry,
+  output logic [15:0]         placed_event_high,
+  output logic [15:0]         placed_event_low,
   output logic [3:0]          placed_event_parts,
   output logic                placed_event_comp_ack,
   output logic [NODEID_W-1:0] placed_event_tgtid,
@@ -73,10 +77,13 @@ module c2c_link_tx
 
   logic              credit_received;
   logic [3:0]        credits;
+  logic [4:0]        credits_held;
+  logic              credit_ready;
   logic              send;
 
   logic [IB_WR_LINES-1:0] dbid_pending;
   logic              own_dbid;
+  logic              rsp_released;
   logic              rsp_held;
 
   logic              data_ready;
@@ -96,14 +103,19 @@ module c2c_link_tx
   // Link credits
   // --------------------------------------------------------------------------
   // The credit pulse is registered at the port and may be spent in the
-  // cycle after it.
+  // cycle after it. credit_ready is the next cycle's test, prepared for
+  // both outcomes of send.
+  assign credits_held = 5'(credits) + 5'(credit_received);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_received <= 1'b0;
       credits         <= '0;
+      credit_ready    <= 1'b0;
     end else begin
       credit_received <= link_tx_credit;
-      credits         <= credits + 4'(credit_received) - 4'(send);
+      credits         <= 4'(credits_held - 5'(send));
+      credit_ready    <= link_tx_credit || (send ? credits_held > 5'd1 : credits_held != '0);
     end
   end
 
@@ -112,8 +124,18 @@ module c2c_link_tx
   // --------------------------------------------------------------------------
   // A restored RetryAck of a write waits until the gateway's own DBIDResp
   // for its line has been taken, so it always goes in a later container.
+  // The line is looked up a cycle ahead. A new head is released one cycle
+  // after it arrives, which delays only RetryAcks of writes.
   assign own_dbid = own_flit[RSP_OPCODE_LSB +: 5] == RSP_DBIDRESP;
-  assign rsp_held = rsp_retried_write && dbid_pending[rsp_line];
+  assign rsp_held = rsp_retried_write && !rsp_released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_released <= 1'b0;
+    end else begin
+      rsp_released <= rsp_valid && !rsp_take && !dbid_pending[rsp_line];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < IB_WR_LINES; line++) begin
@@ -138,7 +160,7 @@ module c2c_link_tx
   assign single_ready[SINGLE_OWN]   = own_valid;
   assign single_ready[SINGLE_SNOOP] = snoop_valid;
 
-  assign send = (credits != '0 || credit_received) && (data_ready || single_ready != '0);
+  assign send = credit_ready && (data_ready || single_ready != '0);
 
   // Slot 3 beside read data, round robin from turn
   always_comb begin
@@ -232,7 +254,9 @@ module c2c_link_tx
   // Placement events
   // --------------------------------------------------------------------------
   // The events are registered with the container, so they are seen in the
-  // cycle in which the container is valid on link_tx.
+  // cycle in which the container is valid on link_tx. Each entry is also
+  // registered as two one-hot halves, which the completion stage uses as its
+  // decode.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_event_valid   <= 1'b0;
@@ -245,12 +269,16 @@ module c2c_link_tx
 
   always_ff @(posedge clk) begin
     beat_event_entry      <= data_entry;
+    beat_event_high       <= 16'd1 << data_entry[7:4];
+    beat_event_low        <= 16'd1 << data_entry[3:0];
     beat_event_second     <= data_flit[DAT_DATAID_LSB + 1];
     beat_event_separate   <= data_flit[DAT_OPCODE_LSB +: 4] == DAT_DATASEPRESP;
     beat_event_comp_ack   <= data_exp_comp_ack;
     beat_event_tgtid      <= data_mesh_homenid;
     beat_event_txnid      <= data_flit[DAT_DBID_LSB +: DBID_W];
     placed_event_entry    <= rsp_entry;
+    placed_event_high     <= 16'd1 << rsp_entry[7:4];
+    placed_event_low      <= 16'd1 << rsp_entry[3:0];
     placed_event_parts    <= rsp_placed_parts;
     placed_event_comp_ack <= rsp_exp_comp_ack;
     placed_event_tgtid    <= rsp_mesh_srcid;

@@ -1,5 +1,5 @@
 // ============================================================================
-// c2c_ob.sv         Outbound read data buffer and bypass register
+// c2c_ob.sv         Outbound read data buffer and output register
 // ============================================================================
 
 module c2c_ob
@@ -60,116 +60,150 @@ module c2c_ob
     logic                exp_comp_ack;
   } side_t;
 
-  // Bypass register
-  logic                bypass_valid;
-  logic [DAT_W-1:0]    bypass_flit;
-  logic [ENTRY_W-1:0]  bypass_entry;
-  logic                bypass_exp_comp_ack;
-  logic [NODEID_W-1:0] bypass_mesh_homenid;
-  logic                bypass_take;
-  logic                to_bypass;
-  logic                bypass_clk;
-  logic                bypass_pending;
+  // Output register
+  logic                 out_free;
+  logic                 load_from_head;
+  logic                 load_from_push;
+  logic                 out_load;
+  logic                 out_clk;
+  logic [DAT_W-1:0]     load_flit;
+  logic [ENTRY_W-1:0]   load_entry;
+  logic                 load_exp_comp_ack;
+  logic [NODEID_W-1:0]  load_mesh_homenid;
+  logic                 load_pending;
+  logic                 push_pending;
+  logic                 head_pending;
+  logic                 out_pending_kept;
 
   // Beat FIFO
-  side_t               push_side;
-  side_t               side [BEATS];
-  side_t               fetch_side;
-  logic                push_fifo;
-  logic [POINTER_W:0]  count;
-  logic [POINTER_W:0]  count_next;
+  side_t                push_side;
+  side_t                side [BEATS];
+  side_t                fetch_side;
+  logic                 push_fifo;
+  logic [POINTER_W:0]   count;
+  logic [POINTER_W:0]   count_next;
   logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] fetch_pointer;
-  logic                head_valid;
-  side_t               head;
-  logic [NODEID_W-1:0] head_mapped_homenid;
-  logic                fifo_take;
-  logic                fetch;
-  logic                hold;
-  logic                beats_behind;
-  logic                read_enable;
-  logic [POINTER_W-1:0] read_address;
-  logic [DATA_W-1:0]   read_data;
-  logic [HEADER_W-1:0] head_header;
-  logic                head_clk;
-  logic                head_pending;
+  logic [BEATS-1:0]     fetch_select;
+  logic                 fetch;
+
+  // Head, the beat on the macro output
+  logic                 head_valid;
+  side_t                head;
+  logic                 head_clk;
+  logic [NODEID_W-1:0]  head_mapped_homenid;
+  logic [HEADER_W-1:0]  head_header;
+  logic [DATA_W-1:0]    read_data;
 
   // --------------------------------------------------------------------------
-  // Bypass register
+  // Output register
   // --------------------------------------------------------------------------
-  // A beat goes to the bypass register only when the FIFO is empty, so the
-  // register always holds the oldest beat and is sent first.
-  assign bypass_take = out_take && bypass_valid;
-  assign to_bypass   = push_valid && count == '0 && (!bypass_valid || bypass_take);
-  assign push_fifo   = push_valid && !to_bypass;
+  // The output register always holds the oldest beat. A pushed beat is
+  // loaded into it directly only when the head and the FIFO are empty, and
+  // the data source is chosen by head_valid alone, so out_take only gates
+  // the load.
+  assign out_free       = !out_valid || out_take;
+  assign load_from_head = out_free && head_valid;
+  assign load_from_push = out_free && !head_valid && count == '0 && push_valid;
+  assign out_load       = load_from_head || load_from_push;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bypass_valid <= 1'b0;
+  assign push_pending = !push_receipt_done &&
+                        !(receipt_event_valid && receipt_event_entry == push_entry);
+  assign head_pending = !fetch_receipt_done &&
+                        !(receipt_event_valid && receipt_event_entry == head.entry);
+  assign out_pending_kept = out_receipt_pending &&
+                            !(receipt_event_valid && receipt_event_entry == out_entry);
+
+  always_comb begin
+    if (head_valid) begin
+      load_flit         = {read_data, head_header};
+      load_entry        = head.entry;
+      load_exp_comp_ack = head.exp_comp_ack;
+      load_mesh_homenid = head.homenid;
+      load_pending      = head_pending;
     end else begin
-      bypass_valid <= to_bypass || (bypass_valid && !bypass_take);
+      load_flit                                = push_flit;
+      load_flit[DAT_HOMENID_LSB +: NODEID_W]   = push_mapped_homenid;
+      load_entry                               = push_entry;
+      load_exp_comp_ack                        = push_exp_comp_ack;
+      load_mesh_homenid                        = push_flit[DAT_HOMENID_LSB +: NODEID_W];
+      load_pending                             = push_pending;
     end
   end
 
-  c2c_clock_gate u_bypass_clock_gate (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid           <= 1'b0;
+      out_receipt_pending <= 1'b0;
+    end else begin
+      out_valid           <= out_load || (out_valid && !out_take);
+      out_receipt_pending <= out_load ? load_pending : out_pending_kept;
+    end
+  end
+
+  c2c_clock_gate u_out_clock_gate (
     .clk       (clk),
-    .enable    (to_bypass),
+    .enable    (out_load),
     .scan_en   (scan_en),
-    .gated_clk (bypass_clk)
+    .gated_clk (out_clk)
   );
 
-  always_ff @(posedge bypass_clk) begin
-    bypass_flit                                  <= push_flit;
-    bypass_flit[DAT_HOMENID_LSB +: NODEID_W]     <= push_mapped_homenid;
-    bypass_entry                                 <= push_entry;
-    bypass_exp_comp_ack                          <= push_exp_comp_ack;
-    bypass_mesh_homenid                          <= push_flit[DAT_HOMENID_LSB +: NODEID_W];
+  always_ff @(posedge out_clk) begin
+    out_flit         <= load_flit;
+    out_entry        <= load_entry;
+    out_exp_comp_ack <= load_exp_comp_ack;
+    out_mesh_homenid <= load_mesh_homenid;
   end
+
+  // ReadReceipt lookups, both from registers
+  assign push_check_entry  = push_entry;
+  assign fetch_check_entry = head.entry;
 
   // --------------------------------------------------------------------------
   // FIFO pointers
   // --------------------------------------------------------------------------
-  // The macro output holds the oldest beat while head_valid is 1. The next
-  // beat is read in the cycle the oldest is taken, and the oldest is read
-  // again while it waits, because the output changes on every read.
-  assign fifo_take    = out_take && !bypass_valid && head_valid;
-  assign beats_behind = head_valid ? count > (POINTER_W + 1)'(1) : count != '0;
-  assign fetch        = (!head_valid || fifo_take) && beats_behind;
-  assign hold         = head_valid && !fifo_take;
-  assign read_enable  = fetch || hold;
-  assign read_address = hold ? read_pointer : fetch_pointer;
+  // The macro output holds the head beat until the next read, so a read is
+  // made only when the head moves on or is empty. The count holds the beats
+  // not yet read, and a push is accepted only while it is at most 126.
+  assign push_fifo = push_valid && !load_from_push;
+  assign fetch     = (!head_valid || out_free) && count != '0;
 
-  assign count_next = count + (POINTER_W + 1)'(push_fifo) - (POINTER_W + 1)'(fifo_take);
+  assign count_next = count + (POINTER_W + 1)'(push_fifo) - (POINTER_W + 1)'(fetch);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count         <= '0;
       write_pointer <= '0;
-      read_pointer  <= '0;
       fetch_pointer <= '0;
+      fetch_select  <= BEATS'(1);
       head_valid    <= 1'b0;
       push_room     <= 1'b1;
     end else begin
       count         <= count_next;
       write_pointer <= write_pointer + POINTER_W'(push_fifo);
-      read_pointer  <= read_pointer + POINTER_W'(fifo_take);
-      fetch_pointer <= fetch_pointer + POINTER_W'(fetch);
-      head_valid    <= read_enable;
+      head_valid    <= fetch || (head_valid && !out_free);
       push_room     <= count_next <= (POINTER_W + 1)'(BEATS - 2);
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
+        fetch_select  <= {fetch_select[BEATS-2:0], fetch_select[BEATS-1]};
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Data macros
   // --------------------------------------------------------------------------
+  // Every restored beat is written at the write pointer, which only moves
+  // when the beat stays in the FIFO. A beat loaded into the output register
+  // leaves a copy in a free word, and the write enable stays off the
+  // out_take path.
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     c2c_sram_128x64 u_sram (
       .clk           (clk),
-      .read_enable   (read_enable),
-      .read_address  (read_address),
+      .read_enable   (fetch),
+      .read_address  (fetch_pointer),
       .read_data     (read_data[macro*64 +: 64]),
-      .write_enable  (push_fifo),
+      .write_enable  (push_valid),
       .write_address (write_pointer),
       .write_data    (push_flit[DAT_DATA_LSB + macro*64 +: 64]),
       .write_mask    ({64{1'b1}})
@@ -198,7 +232,7 @@ module c2c_ob
 
     c2c_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (push_fifo && write_pointer == POINTER_W'(beat)),
+      .enable    (push_valid && write_pointer == POINTER_W'(beat)),
       .scan_en   (scan_en),
       .gated_clk (side_clk)
     );
@@ -212,9 +246,14 @@ module c2c_ob
     assign side[beat] = side_value;
   end
 
-  // The header of the next beat is registered when its data is read, so the
-  // wide side store mux stays off the link_tx path.
-  assign fetch_side = side[fetch_pointer];
+  // The read select is one-hot, so each of its bits drives only the side
+  // store word of one beat.
+  always_comb begin
+    fetch_side = '0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      fetch_side = fetch_side | (side[beat] & {$bits(side_t){fetch_select[beat]}});
+    end
+  end
 
   c2c_clock_gate u_head_clock_gate (
     .clk       (clk),
@@ -224,9 +263,13 @@ module c2c_ob
   );
 
   always_ff @(posedge head_clk) begin
-    head                <= fetch_side;
-    head_mapped_homenid <= node_map[fetch_side.homenid[5:0]*NODEID_W +: NODEID_W];
+    head <= fetch_side;
   end
+
+  // --------------------------------------------------------------------------
+  // Head header
+  // --------------------------------------------------------------------------
+  assign head_mapped_homenid = node_map[head.homenid[5:0]*NODEID_W +: NODEID_W];
 
   always_comb begin
     head_header = '0;
@@ -243,48 +286,5 @@ module c2c_ob
     head_header[DAT_DATAID_LSB +: 2]         = head.dataid;
     head_header[DAT_BE_LSB +: BE_W]          = '1;
   end
-
-  // --------------------------------------------------------------------------
-  // ReadReceipt still awaited
-  // --------------------------------------------------------------------------
-  // The flag is looked up as a beat is loaded into the bypass or head
-  // register and cleared by a later ReadReceipt, so link_tx reads it from a
-  // flop. The event of the load cycle is checked too, because the lookup
-  // does not show it yet.
-  assign push_check_entry  = push_entry;
-  assign fetch_check_entry = fetch_side.entry;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bypass_pending <= 1'b0;
-      head_pending   <= 1'b0;
-    end else begin
-      if (to_bypass) begin
-        bypass_pending <= !push_receipt_done &&
-                          !(receipt_event_valid && receipt_event_entry == push_entry);
-      end else begin
-        bypass_pending <= bypass_pending &&
-                          !(receipt_event_valid && receipt_event_entry == bypass_entry);
-      end
-
-      if (fetch) begin
-        head_pending <= !fetch_receipt_done &&
-                        !(receipt_event_valid && receipt_event_entry == fetch_side.entry);
-      end else begin
-        head_pending <= head_pending &&
-                        !(receipt_event_valid && receipt_event_entry == head.entry);
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Output
-  // --------------------------------------------------------------------------
-  assign out_valid        = bypass_valid || head_valid;
-  assign out_flit         = bypass_valid ? bypass_flit : {read_data, head_header};
-  assign out_entry        = bypass_valid ? bypass_entry : head.entry;
-  assign out_exp_comp_ack = bypass_valid ? bypass_exp_comp_ack : head.exp_comp_ack;
-  assign out_mesh_homenid = bypass_valid ? bypass_mesh_homenid : head.homenid;
-  assign out_receipt_pending = bypass_valid ? bypass_pending : head_pending;
 
 endmodule

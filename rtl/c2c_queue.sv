@@ -30,23 +30,34 @@ module c2c_queue #(
   logic [DEPTH-1:0] read_select;
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic push;
-  logic pop;
+  logic               push;
+  logic               pop;
+  logic [COUNT_W-1:0] count_next;
 
   // --------------------------------------------------------------------------
   // Pointers and count
   // --------------------------------------------------------------------------
-  assign push_ready = count != FULL_COUNT;
-  assign pop_valid  = count != '0;
-
+  // Empty and full are kept in their own flops, so that the consumer's
+  // valid and the producer's ready leave a register.
   assign push = push_valid && push_ready;
   assign pop  = pop_valid && pop_ready;
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_select <= DEPTH'(1);
       read_select  <= DEPTH'(1);
       count        <= '0;
+      pop_valid    <= 1'b0;
+      push_ready   <= 1'b1;
     end else begin
       if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
@@ -56,11 +67,9 @@ module c2c_queue #(
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
 
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      count      <= count_next;
+      pop_valid  <= count_next != '0;
+      push_ready <= count_next != FULL_COUNT;
     end
   end
 

@@ -41,6 +41,8 @@ module c2c_rsp_restore
   // Completion event
   output logic                            event_valid,
   output logic [ENTRY_W-1:0]              event_entry,
+  output logic [15:0]                     event_high,
+  output logic [15:0]                     event_low,
   output logic [4:0]                      event_parts,
 
   // Write line events to ib
@@ -74,8 +76,8 @@ module c2c_rsp_restore
   logic                take;
   logic                stage_valid;
   logic [RSP_W-1:0]    stage_flit;
-  logic [NODEID_W-1:0] stage_mapped_srcid;
   logic                stage_clk;
+  logic [NODEID_W-1:0] mapped_srcid;
 
   logic [4:0]          opcode;
   logic [NODEID_W-1:0] mesh_srcid;
@@ -128,8 +130,7 @@ module c2c_rsp_restore
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_flit         <= rsp_flit;
-    stage_mapped_srcid <= node_map[rsp_flit[RSP_SRCID_LSB +: 6]*NODEID_W +: NODEID_W];
+    stage_flit <= rsp_flit;
   end
 
   // --------------------------------------------------------------------------
@@ -204,9 +205,13 @@ module c2c_rsp_restore
   // --------------------------------------------------------------------------
   // Restored response
   // --------------------------------------------------------------------------
+  // The node map is read from the stage register, to keep its select off
+  // the ingress queue's output mux.
+  assign mapped_srcid = node_map[stage_flit[RSP_SRCID_LSB +: 6]*NODEID_W +: NODEID_W];
+
   always_comb begin
     restored_flit = stage_flit;
-    restored_flit[RSP_SRCID_LSB +: NODEID_W] = stage_mapped_srcid;
+    restored_flit[RSP_SRCID_LSB +: NODEID_W] = mapped_srcid;
     if (pass_grant) begin
       restored_flit[RSP_TGTID_LSB +: NODEID_W] = '0;
       restored_flit[RSP_TXNID_LSB +: TXNID_W]  = '0;
@@ -282,6 +287,8 @@ module c2c_rsp_restore
 
   always_ff @(posedge clk) begin
     event_entry    <= stage_flit[RSP_TXNID_LSB +: ENTRY_W];
+    event_high     <= 16'd1 << stage_flit[RSP_TXNID_LSB + 4 +: 4];
+    event_low      <= 16'd1 << stage_flit[RSP_TXNID_LSB +: 4];
     event_parts    <= parts;
     dbid_line      <= entry_line;
     dbid_tgtid     <= mesh_srcid;

@@ -46,10 +46,14 @@ module c2c_tracker
   // Completion events
   input  logic                rsp_event_valid,
   input  logic [ENTRY_W-1:0]  rsp_event_entry,
+  input  logic [15:0]         rsp_event_high,
+  input  logic [15:0]         rsp_event_low,
   input  logic [4:0]          rsp_event_parts,
 
   input  logic                beat_event_valid,
   input  logic [ENTRY_W-1:0]  beat_event_entry,
+  input  logic [15:0]         beat_event_high,
+  input  logic [15:0]         beat_event_low,
   input  logic                beat_event_second,
   input  logic                beat_event_separate,
   input  logic                beat_event_comp_ack,
@@ -58,6 +62,8 @@ module c2c_tracker
 
   input  logic                placed_event_valid,
   input  logic [ENTRY_W-1:0]  placed_event_entry,
+  input  logic [15:0]         placed_event_high,
+  input  logic [15:0]         placed_event_low,
   input  logic [3:0]          placed_event_parts,
   input  logic                placed_event_comp_ack,
   input  logic [NODEID_W-1:0] placed_event_tgtid,
@@ -65,6 +71,8 @@ module c2c_tracker
 
   input  logic                data_event_valid,
   input  logic [ENTRY_W-1:0]  data_event_entry,
+  input  logic [15:0]         data_event_high,
+  input  logic [15:0]         data_event_low,
 
   // ReadReceipt restored, for the beats that ob loads into its output
   input  logic [ENTRY_W-1:0]  push_check_entry,
@@ -105,6 +113,12 @@ module c2c_tracker
   /* verilator lint_on UNUSEDSIGNAL */
   logic                half_a;
   logic                half_b;
+  logic                lookup_a_q;
+  logic                lookup_b_q;
+  logic [3:0]          group_a;
+  logic [3:0]          group_b;
+  logic [15:0]         column_a;
+  logic [15:0]         column_b;
   logic [28:0]         word_a;
   logic [28:0]         word_b;
   logic [ENTRIES-1:0]  entry_valid;
@@ -181,26 +195,40 @@ module c2c_tracker
   // --------------------------------------------------------------------------
   // Lookups
   // --------------------------------------------------------------------------
-  // The valid bit is read at the same edge as the macro, so both describe
-  // the entry as it was in the lookup cycle.
+  // The valid bits are read at the same edge as the macro, so both describe
+  // the entry as it was in the lookup cycle. The low index bits pick one
+  // bit of each group of 16 in the lookup cycle, and the high bits pick
+  // among those 16 in the next, which splits the 256:1 select over the two
+  // cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_a_valid <= 1'b0;
-      entry_b_valid <= 1'b0;
+      lookup_a_q <= 1'b0;
+      lookup_b_q <= 1'b0;
     end else begin
-      entry_a_valid <= lookup_a_valid && entry_valid[lookup_a_entry];
-      entry_b_valid <= lookup_b_valid && entry_valid[lookup_b_entry];
+      lookup_a_q <= lookup_a_valid;
+      lookup_b_q <= lookup_b_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lookup_a_valid) begin
-      half_a <= lookup_a_entry[0];
+      half_a  <= lookup_a_entry[0];
+      group_a <= lookup_a_entry[7:4];
+      for (int group = 0; group < 16; group++) begin
+        column_a[group] <= entry_valid[{4'(group), lookup_a_entry[3:0]}];
+      end
     end
     if (lookup_b_valid) begin
-      half_b <= lookup_b_entry[0];
+      half_b  <= lookup_b_entry[0];
+      group_b <= lookup_b_entry[7:4];
+      for (int group = 0; group < 16; group++) begin
+        column_b[group] <= entry_valid[{4'(group), lookup_b_entry[3:0]}];
+      end
     end
   end
+
+  assign entry_a_valid = lookup_a_q && column_a[group_a];
+  assign entry_b_valid = lookup_b_q && column_b[group_b];
 
   assign word_a = half_a ? read_data_a[60:32] : read_data_a[28:0];
   assign word_b = half_b ? read_data_b[60:32] : read_data_b[28:0];
@@ -230,9 +258,13 @@ module c2c_tracker
     .alloc_ordered         (alloc_q_ordered),
     .rsp_event_valid       (rsp_event_valid),
     .rsp_event_entry       (rsp_event_entry),
+    .rsp_event_high        (rsp_event_high),
+    .rsp_event_low         (rsp_event_low),
     .rsp_event_parts       (rsp_event_parts),
     .beat_event_valid      (beat_event_valid),
     .beat_event_entry      (beat_event_entry),
+    .beat_event_high       (beat_event_high),
+    .beat_event_low        (beat_event_low),
     .beat_event_second     (beat_event_second),
     .beat_event_separate   (beat_event_separate),
     .beat_event_comp_ack   (beat_event_comp_ack),
@@ -240,12 +272,16 @@ module c2c_tracker
     .beat_event_txnid      (beat_event_txnid),
     .placed_event_valid    (placed_event_valid),
     .placed_event_entry    (placed_event_entry),
+    .placed_event_high     (placed_event_high),
+    .placed_event_low      (placed_event_low),
     .placed_event_parts    (placed_event_parts),
     .placed_event_comp_ack (placed_event_comp_ack),
     .placed_event_tgtid    (placed_event_tgtid),
     .placed_event_txnid    (placed_event_txnid),
     .data_event_valid      (data_event_valid),
     .data_event_entry      (data_event_entry),
+    .data_event_high       (data_event_high),
+    .data_event_low        (data_event_low),
     .entry_valid           (entry_valid),
     .receipt_done          (receipt_done),
     .entry_release         (entry_release),

@@ -24,6 +24,8 @@ module c2c_egress #(
 
   logic                credit_received;
   logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W:0]   credits_held;
+  logic                credit_ready;
   logic                send;
   logic                output_clk;
 
@@ -32,18 +34,23 @@ module c2c_egress #(
   // --------------------------------------------------------------------------
   // The credit is registered at the port and may be spent in the cycle in
   // which it leaves that register, so a credit is usable one cycle after
-  // lcrdv.
-  assign ready = run && (credits != '0 || credit_received);
+  // lcrdv. credit_ready is the next cycle's test, prepared for both
+  // outcomes of send.
+  assign credits_held = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(credit_received);
+
+  assign ready = run && credit_ready;
   assign send  = valid && ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_received <= 1'b0;
       credits         <= '0;
+      credit_ready    <= 1'b0;
       port_valid      <= 1'b0;
     end else begin
       credit_received <= port_credit;
-      credits         <= credits + CREDIT_W'(credit_received) - CREDIT_W'(send);
+      credits         <= CREDIT_W'(credits_held - (CREDIT_W + 1)'(send));
+      credit_ready    <= port_credit || (send ? credits_held > (CREDIT_W + 1)'(1) : credits_held != '0);
       port_valid      <= send;
     end
   end
