@@ -50,7 +50,7 @@ held buses settle before the synchronized control uses them.
 Clock gates are ICGx1_ASAP7_75t_R cells behind the c2c_clock_gate wrapper,
 with the test enable tied to scan_en. They gate the wide registers that
 load once per flit: every queue entry, the container registers, the node
-map and the side stores of both buffers. The trial synthesis has 373
+map and the side stores of both buffers. The synthesis of run 03 has 498
 clock gates.
 
 2.3 Modes
@@ -128,13 +128,13 @@ any further logic.
 5 Size
 ======
 
-The flops of the trial synthesis (INGRESS_DEPTH 8) are listed by unit
-below. The side stores of the two buffers hold what the macros cannot: the
+The flops of the first synthesis (run 01, INGRESS_DEPTH 8) are listed by
+unit below. The side stores of the two buffers hold what the macros cannot: the
 byte enables, opcode and response fields of each write beat with the kept
 DBIDResp target and DBID of each line, and the restored header, entry and
 CompAck target of each read beat.
 
-.. table:: Flops by unit, trial synthesis
+.. table:: Flops by unit, run 01
 
    ============  ======
    Unit          Flops
@@ -158,9 +158,12 @@ CompAck target of each read beat.
 
 This is 1.8 times the plan's estimate of about 17,000 flops. The
 difference lies in the side stores, which are kept per beat rather than
-per line, and in the 512-bit container queue. The trial netlist has
-111,719 cells, of which about 13,000 are inverters on the inverted outputs
-of the ASAP7 flops.
+per line, and in the 512-bit container queue. That netlist had 111,719
+cells, of which about 13,000 were inverters on the inverted outputs of the
+ASAP7 flops. With one-hot read pointers and INGRESS_DEPTH 6 (run 03) the
+design has 30,822 flops and 88,143 placed cells, 1.8 times the planned
+50,000. INGRESS_DEPTH 6 is the setting nearest that figure: depth 8 adds
+about 1,300 cells.
 
 6 Floorplan
 ===========
@@ -169,9 +172,14 @@ of the ASAP7 flops.
 -----------
 
 The outline is a rectangle 1.6 times as tall as wide, sized for 45%
-utilization with the macros counted. The trial synthesis gives 18,786 um2
-of standard cells with scan flops and 2,810 um2 of macros, so the die is
-175.1 um by 280.8 um. The die width is a whole number of M7 band pitches.
+utilization with the macros counted. The synthesis of run 03 gives about
+17,100 um2 of standard cells after the scan flop swap and 2,810 um2 of
+macros (19,913 um2 of instances at the floorplan), so the core is 166.2 um
+by 267.8 um within a margin of 2.16 um, and the die is 170.496 um by
+272.160 um (aspect 1.596, 44.7% at the floorplan). The die width is a
+whole number of M7 band pitches (37 of 4.608 um), and the core height a
+whole number of 2.16 um steps, which keeps the macro pins on M4 tracks and
+row boundaries.
 
 6.2 Macros
 ----------

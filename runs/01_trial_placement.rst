@@ -4,7 +4,8 @@ Run 01: trial synthesis and placement
 
 The first full-size synthesis (INGRESS_DEPTH 8) and the first placements
 set the outline and showed that the design is about twice the plan's
-estimate. The flow was make place at commit 9303f36 with NUM_CORES 4.
+estimate. The flow was make place with NUM_CORES 4 on the RTL of the work
+tree before commit 9303f36.
 
 1 Size
 ======

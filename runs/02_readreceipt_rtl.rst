@@ -3,8 +3,8 @@ Run 02: placement of the revised datapath
 ==========================================
 
 The RTL that makes a ReadReceipt a part of its read entry and holds the
-home node's RetryAck of a write behind the gateway's DBIDResp (commit
-2536163, INGRESS_DEPTH 8) was synthesised and placed with the same flow.
+home node's RetryAck of a write behind the gateway's DBIDResp (the work
+tree just before commit 2536163, INGRESS_DEPTH 8) was synthesised and placed with the same flow.
 
 ::
 
