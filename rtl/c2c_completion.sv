@@ -122,7 +122,8 @@ module c2c_completion
   assign event_entry[RSP]    = rsp_event_entry;
   assign event_entry[DATA]   = data_event_entry;
 
-  // The sources register each entry also as two one-hot halves
+  // The sources register each entry also as two one-hot halves, the upper
+  // one zero without an event
   assign event_high[BEAT]    = beat_event_high;
   assign event_high[PLACED]  = placed_event_high;
   assign event_high[RSP]     = rsp_event_high;
@@ -136,8 +137,7 @@ module c2c_completion
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
       for (int index = 0; index < ENTRIES; index++) begin
-        hit[source][index] = event_valid[source] && event_high[source][index / 16] &&
-                             event_low[source][index % 16];
+        hit[source][index] = event_high[source][index / 16] && event_low[source][index % 16];
       end
     end
     alloc_hit = decode(alloc_valid, alloc_entry);

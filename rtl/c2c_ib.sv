@@ -599,9 +599,11 @@ module c2c_ib
     if (rst) begin
       line_release_valid <= 1'b0;
       data_event_valid   <= 1'b0;
+      data_event_high    <= '0;
     end else begin
       line_release_valid <= line_sent || drop;
       data_event_valid   <= line_sent || drop;
+      data_event_high    <= (line_sent || drop) ? 16'd1 << done_entry[7:4] : '0;
     end
   end
 
@@ -617,7 +619,6 @@ module c2c_ib
   always_ff @(posedge clk) begin
     line_release     <= line_sent ? out_line : drop_pick;
     data_event_entry <= done_entry;
-    data_event_high  <= 16'd1 << done_entry[7:4];
     data_event_low   <= 16'd1 << done_entry[3:0];
   end
 

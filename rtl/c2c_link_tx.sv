@@ -255,21 +255,24 @@ module c2c_link_tx
   // --------------------------------------------------------------------------
   // The events are registered with the container, so they are seen in the
   // cycle in which the container is valid on link_tx. Each entry is also
-  // registered as two one-hot halves, which the completion stage uses as its
-  // decode.
+  // registered as two one-hot halves, the upper one zero without an event,
+  // which the completion stage uses as its decode.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_event_valid   <= 1'b0;
+      beat_event_high    <= '0;
       placed_event_valid <= 1'b0;
+      placed_event_high  <= '0;
     end else begin
       beat_event_valid   <= data_take;
+      beat_event_high    <= data_take ? 16'd1 << data_entry[7:4] : '0;
       placed_event_valid <= rsp_take && rsp_placed_parts != 4'b0000;
+      placed_event_high  <= (rsp_take && rsp_placed_parts != 4'b0000) ? 16'd1 << rsp_entry[7:4] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     beat_event_entry      <= data_entry;
-    beat_event_high       <= 16'd1 << data_entry[7:4];
     beat_event_low        <= 16'd1 << data_entry[3:0];
     beat_event_second     <= data_flit[DAT_DATAID_LSB + 1];
     beat_event_separate   <= data_flit[DAT_OPCODE_LSB +: 4] == DAT_DATASEPRESP;
@@ -277,7 +280,6 @@ module c2c_link_tx
     beat_event_tgtid      <= data_mesh_homenid;
     beat_event_txnid      <= data_flit[DAT_DBID_LSB +: DBID_W];
     placed_event_entry    <= rsp_entry;
-    placed_event_high     <= 16'd1 << rsp_entry[7:4];
     placed_event_low      <= 16'd1 << rsp_entry[3:0];
     placed_event_parts    <= rsp_placed_parts;
     placed_event_comp_ack <= rsp_exp_comp_ack;

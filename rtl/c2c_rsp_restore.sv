@@ -270,6 +270,7 @@ module c2c_rsp_restore
   always_ff @(posedge clk) begin
     if (rst) begin
       event_valid   <= 1'b0;
+      event_high    <= '0;
       dbid_valid    <= 1'b0;
       retry_valid   <= 1'b0;
       retried_q     <= 1'b0;
@@ -277,6 +278,7 @@ module c2c_rsp_restore
       error_mesh_op <= 1'b0;
     end else begin
       event_valid   <= stage_valid && parts != 5'b00000;
+      event_high    <= (stage_valid && parts != 5'b00000) ? 16'd1 << stage_flit[RSP_TXNID_LSB + 4 +: 4] : '0;
       dbid_valid    <= stage_valid && take_dbid;
       retry_valid   <= stage_valid && retried_write;
       retried_q     <= stage_valid && retried;
@@ -287,7 +289,6 @@ module c2c_rsp_restore
 
   always_ff @(posedge clk) begin
     event_entry    <= stage_flit[RSP_TXNID_LSB +: ENTRY_W];
-    event_high     <= 16'd1 << stage_flit[RSP_TXNID_LSB + 4 +: 4];
     event_low      <= 16'd1 << stage_flit[RSP_TXNID_LSB +: 4];
     event_parts    <= parts;
     dbid_line      <= entry_line;
