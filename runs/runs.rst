@@ -15,6 +15,7 @@ clock tree and routing, which no run has reached yet.
    01   note 1    placement  -80.5       -4,436.6     not run not run   n/a    111,719    18,786
    02   note 2    placement  -95.8       -26,046.8    not run not run   n/a    108,263    18,630
    03   7f8316c   placement  -54.7       -172.4       not run not run   n/a    88,143     17,204
+   04   989d308   placement  -15.5       -29.9        not run not run   n/a    87,636     17,208
    ===  ========  =========  ==========  ===========  ======  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -27,5 +28,5 @@ Note 1: the RTL of the work tree before commit 9303f36. Note 2: the RTL of
 the work tree just before commit 2536163, which committed it with small
 changes.
 
-Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst.
-The picture runs/place.png is from run 03.
+Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
+04_completion_decode.rst. The picture runs/place.png is from run 04.
