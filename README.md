@@ -37,7 +37,7 @@ come from run 04 at commit 989d308 unless a row names another run.
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | bench run test=workload |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench run test=workload |
 | Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 87,636 placed cells, 30,822 flops, at INGRESS_DEPTH 6 | run 04 |
-| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.4% of branches (commit db2fc32); mutants pass with 3 survivors | `signoff --only`, .ci/run at 7f8316c |
+| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.4% of branches (commit db2fc32); mutants pass with 3 survivors | `signoff --only` at 989d308, .ci/run at 7f8316c |
 | ECOs | reserve and orphan, 150 cells added, 300 moved | not started | |
 
 Open items, with their causes, are listed in the README's last section
@@ -92,7 +92,7 @@ content of its inputs changes.
 - CI takes about 34 minutes (.ci/run in a fresh clone at 7f8316c), over
   the 20-minute aim, because synthesis and placement of 88,000 cells take
   29 of them.
-- Three mutants survive at 7f8316c, within the bars. Survivors 90 and 103
+- Three mutants survive at 989d308 (and at 7f8316c), within the bars. Survivors 90 and 103
   change nothing that a compliant crosspoint or APB master can show (doc/plan.rst,
   section 10.2, for 103 and for an earlier survivor of the same kind).
   Survivor 9, a stuck part bit of tracker entry 104 in the completion
