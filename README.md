@@ -92,9 +92,12 @@ content of its inputs changes.
 - CI takes about 34 minutes (.ci/run in a fresh clone at 7f8316c), over
   the 20-minute aim, because synthesis and placement of 88,000 cells take
   29 of them.
-- Three mutants survive at 989d308 (and at 7f8316c), within the bars. Survivors 90 and 103
-  change nothing that a compliant crosspoint or APB master can show (doc/plan.rst,
-  section 10.2, for 103 and for an earlier survivor of the same kind).
-  Survivor 9, a stuck part bit of tracker entry 104 in the completion
-  stage, has not been analysed yet and needs a better test.
+- Three mutants survive at 989d308 (and at 7f8316c), within the bars, and
+  still need better tests or a recorded reason. Survivor 103 changes
+  nothing that a compliant APB master can show (doc/plan.rst, section
+  10.2, where it was tried with the mutation in place). Survivor 90 drops
+  the RUN term of a TX channel's ready; since the crosspoint grants
+  L-credits only in RUN it is expected to be invisible too, but this has
+  not been tried. Survivor 9, a stuck part bit of tracker entry 104 in the
+  completion stage, has not been analysed.
 - There is one level, so flat timing across a hierarchy does not apply.
