@@ -93,10 +93,12 @@ module c2c_completion
   logic [ENTRY_W-1:0]  event_entry [SOURCES];
   logic [15:0]         event_high [SOURCES];
   logic [15:0]         event_low [SOURCES];
+  logic [15:0]         freed_group [SOURCES];
+  logic [15:0]         freed_group_q [SOURCES];
   logic [SOURCES-1:0]  freed;
-  logic [SOURCES-1:0]  freed_first;
-  logic [SOURCES-1:0]  freed_q;
   logic [SOURCES-1:0]  first_source;
+  logic [SOURCES-1:0]  first_q;
+  logic [1:0]          comp_ack_wanted;
 
   // One-hot decode through two 16-way predecoders
   function automatic logic [ENTRIES-1:0] decode(input logic valid, input logic [ENTRY_W-1:0] entry);
@@ -223,26 +225,41 @@ module c2c_completion
     end
   end
 
+  // Each source's free is reduced within each group of 16 entries and
+  // registered, and the 16 group flags are combined in the next cycle, where
+  // the count has time to spare.
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      freed[source] = |(hit[source] & free_now);
+      for (int group = 0; group < 16; group++) begin
+        freed_group[source][group] = |(hit[source][group*16 +: 16] & free_now[group*16 +: 16]);
+      end
     end
   end
 
-  assign freed_first = freed & first_source;
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++) begin
+      if (rst) begin
+        freed_group_q[source] <= '0;
+      end else begin
+        freed_group_q[source] <= freed_group[source];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      freed_q <= '0;
-    end else begin
-      freed_q <= freed_first;
+    first_q <= first_source;
+  end
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      freed[source] = first_q[source] && freed_group_q[source] != '0;
     end
   end
 
   always_comb begin
     entry_release_count = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      entry_release_count = entry_release_count + 3'(freed_q[source]);
+      entry_release_count = entry_release_count + 3'(freed[source]);
     end
   end
 
@@ -253,13 +270,12 @@ module c2c_completion
   // because its data waits for a late ReadReceipt. A RetryAck frees through
   // the rsp source and sends none.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      comp_ack_valid <= '0;
-    end else begin
-      comp_ack_valid[0] <= freed_first[BEAT] && beat_event_comp_ack;
-      comp_ack_valid[1] <= freed_first[PLACED] && placed_event_comp_ack;
-    end
+    comp_ack_wanted[0] <= beat_event_comp_ack;
+    comp_ack_wanted[1] <= placed_event_comp_ack;
   end
+
+  assign comp_ack_valid[0] = freed[BEAT] && comp_ack_wanted[0];
+  assign comp_ack_valid[1] = freed[PLACED] && comp_ack_wanted[1];
 
   always_ff @(posedge clk) begin
     comp_ack_tgtid[0] <= beat_event_tgtid;
