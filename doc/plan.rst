@@ -161,7 +161,7 @@ difference lies in the side stores, which are kept per beat rather than
 per line, and in the 512-bit container queue. That netlist had 111,719
 cells, of which about 13,000 were inverters on the inverted outputs of the
 ASAP7 flops. With one-hot read pointers and INGRESS_DEPTH 6 (run 03) the
-design has 30,822 flops and 87,636 placed cells (run 04), 1.8 times the planned
+design has 30,878 flops and 89,484 placed cells (run 05), 1.8 times the planned
 50,000. INGRESS_DEPTH 6 is the setting nearest that figure: depth 8 adds
 about 1,300 cells.
 

@@ -16,6 +16,7 @@ clock tree and routing, which no run has reached yet.
    02   note 2    placement  -95.8       -26,046.8    not run not run   n/a    108,263    18,630
    03   7f8316c   placement  -54.7       -172.4       not run not run   n/a    88,143     17,204
    04   989d308   placement  -15.5       -29.9        not run not run   n/a    87,636     17,208
+   05   c70001d   placement  +31.9       0.0          not run not run   n/a    89,484     17,305
    ===  ========  =========  ==========  ===========  ======  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -29,4 +30,5 @@ the work tree just before commit 2536163, which committed it with small
 changes.
 
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
-04_completion_decode.rst. The picture runs/place.png is from run 04.
+04_completion_decode.rst, 05_timing_met.rst. The picture runs/place.png is
+from run 05.

@@ -9,7 +9,7 @@ ASAP7 at 1.06 GHz with ten fakeregfile_128x64 macros.
 
 ![Placed layout](runs/place.png)
 
-The placed layout above (run 04) shows the inbound buffer macros along the
+The placed layout above (run 05) shows the inbound buffer macros along the
 north edge, the tracker pair at the centre and the outbound buffer macros
 along the south edge, each pair facing a shared pin channel.
 
@@ -19,11 +19,11 @@ This repository holds the trial netlist: specification, protocol models,
 reference model, full RTL, testbench, constraints, and the flow through
 global placement. The block is **not signed off**. Clock tree, routing,
 GDS, the whole sign-off run and both ECOs are still to come. Figures below
-come from run 04 at commit 989d308 unless a row names another run.
+come from run 05 at commit c70001d unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty | WNS -15.5 ps, TNS -29.9 ps (ideal clocks, placed) | run 04 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty | WNS +31.9 ps, TNS 0 (ideal clocks, placed) | run 05 |
 | Hold at SS and FF | 10 ps uncertainty | not run | |
 | clk_apb | 100 MHz, 300 ps uncertainty | in the constraints, no APB path near its limit | run 03 |
 | Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | in the constraints; `signoff --early` sdc and constrained pass | run 03 |
@@ -32,12 +32,12 @@ come from run 04 at commit 989d308 unless a row names another run.
 | Outline | 1.6 times as tall as wide | 170.496 x 272.160 um (1.596) | run 03 |
 | Starting utilization | 45% | 44.7% at floorplan, 45.4% placed | run 03 |
 | Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | 37 bands, 33.3% of M7 tracks; pins M4/M6 west and east, M5 south | `make check`, run 03 |
-| SLVT share | at most 25% of cells | 9.1% of cells | run 04 |
+| SLVT share | at most 25% of cells | 4.8% of cells | run 05 |
 | Static IR drop | at most 3% per rail | not run | |
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | bench run test=workload |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench run test=workload |
-| Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 87,636 placed cells, 30,822 flops, at INGRESS_DEPTH 6 | run 04 |
-| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.4% of branches (commit db2fc32); mutants pass with 3 survivors | `signoff --only` at 989d308, .ci/run at 7f8316c |
+| Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 89,484 placed cells, 30,878 flops, at INGRESS_DEPTH 6 | run 05 |
+| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.4% of branches (commit db2fc32); mutants pass with 3 survivors | `signoff --only` at c70001d, .ci/run at 7f8316c |
 | ECOs | reserve and orphan, 150 cells added, 300 moved | not started | |
 
 Open items, with their causes, are listed in the README's last section
@@ -84,16 +84,17 @@ content of its inputs changes.
 
 - Size: the design has about twice the planned cells and flops (doc/plan.rst,
   section 5). INGRESS_DEPTH is 6, the setting nearest 50,000 cells.
-- Placed timing at SS: WNS -15.5 ps with ideal clocks (run 04), within
-  the trial netlist's goal of -47 ps but not yet met.
+- Placed timing at SS is met with ideal clocks (+31.9 ps, run 05); the
+  clock tree, hold and routing are not run. make early and make check
+  last ran on run 03.
 - Not yet run: clock tree, hold at FF, routing, GDS, IR drop, DRC, LVS,
   the whole sign-off run, gate-level simulation, the scan shift and
   four-state simulations, and both ECOs.
 - CI takes about 34 minutes (.ci/run in a fresh clone at 7f8316c), over
   the 20-minute aim, because synthesis and placement of 88,000 cells take
   29 of them.
-- Three mutants survive at 989d308 (and at 7f8316c), within the bars, and
-  still need better tests or a recorded reason. Survivor 103 changes
+- Three mutants survive at c70001d (and at 7f8316c), within the bars, and
+  still need better tests or a recorded reason. Survivor 103 (104 in the latest draw) changes
   nothing that a compliant APB master can show (doc/plan.rst, section
   10.2, where it was tried with the mutation in place). Survivor 90 drops
   the RUN term of a TX channel's ready; since the crosspoint grants
