@@ -37,7 +37,7 @@ come from run 05 at commit c70001d unless a row names another run.
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | bench run test=workload |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench run test=workload |
 | Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 89,484 placed cells, 30,878 flops, at INGRESS_DEPTH 6 | run 05 |
-| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.4% of branches (commit db2fc32); mutants pass with 3 survivors | `signoff --only` at c70001d, .ci/run at 7f8316c |
+| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.4% of branches (commit db2fc32); mutants pass with 3 survivors | `signoff --only` at c70001d, .ci/run at 33f1590 |
 | ECOs | reserve and orphan, 150 cells added, 300 moved | not started | |
 
 Open items, with their causes, are listed in the README's last section
@@ -85,12 +85,13 @@ content of its inputs changes.
 - Size: the design has about twice the planned cells and flops (doc/plan.rst,
   section 5). INGRESS_DEPTH is 6, the setting nearest 50,000 cells.
 - Placed timing at SS is met with ideal clocks (+31.9 ps, run 05); the
-  clock tree, hold and routing are not run. make early and make check
-  last ran on run 03.
+  clock tree, hold and routing are not run. .ci/run repeated run 05 in a
+  fresh clone at 33f1590 with 8 threads (same +31.9 ps), with make early and
+  make check passing.
 - Not yet run: clock tree, hold at FF, routing, GDS, IR drop, DRC, LVS,
   the whole sign-off run, gate-level simulation, the scan shift and
   four-state simulations, and both ECOs.
-- CI takes about 34 minutes (.ci/run in a fresh clone at 7f8316c), over
+- CI takes about 32 minutes (.ci/run in a fresh clone at 33f1590), over
   the 20-minute aim, because synthesis and placement of 88,000 cells take
   29 of them.
 - Three mutants survive at c70001d (and at 7f8316c), within the bars, and
