@@ -57,6 +57,28 @@ proc release_scan_enable {} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold repair may use the delay cells, which the platform's list bars with
+# the other *xp* cells. In run 06 plain buffers gave 13,929 hold buffers for
+# 3,320 failing endpoints, about four for each, and each one a cell for the
+# detailed router, whose memory follows the cell count. Setup and slew
+# repair keep the list as it is, and the delay cells are allowed for the
+# hold repair's own run only.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin args} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  set code [catch {repair_timing -hold -hold_margin $margin {*}$args} message]
+  set_dont_use $hold_delay_cells
+  if {$code} {
+    return -code error $message
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
 

@@ -117,9 +117,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Both clock pins of a register file go on the leaf nearest its first
+# clock pin, since they get one leaf buffer below
+set chosen {}
 foreach entry $macro_clocks {
   lassign $entry inst pin port
   set iterm [$inst findITerm $pin]
+  if {[dict exists $chosen [$inst getName]]} {
+    $iterm connect [dict get $chosen [$inst getName]]
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e12
@@ -136,6 +143,7 @@ foreach entry $macro_clocks {
     error "no register leaf of $port for [$inst getName]/$pin"
   }
   $iterm connect $best
+  dict set chosen [$inst getName] $best
   puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" [$inst getName] $pin \
     [$best getName] [microns $best_distance]]
 }
@@ -419,7 +427,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # A hold repair that runs out of buffers keeps what it inserted, and the
 # rest is left to the summary below and to the repair at global route
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+if {[catch {repair_hold $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "Clock tree: hold repair stopped: $message"
 }
 

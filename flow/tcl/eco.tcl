@@ -77,7 +77,7 @@ if {[llength $found]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
   check_placement -verbose
 

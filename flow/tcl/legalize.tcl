@@ -22,6 +22,45 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -n
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Each data port gets a buffer of its own, as sign-off's electrical check
+# asks, so that no port drives or is driven by the logic directly.
+# buffer_ports leaves out clock inputs, whose tree root buffer stands in
+# for it, and inputs held by case analysis in this mode, which get theirs
+# from insert_buffer below.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      continue
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {[llength $loads] == 1 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      continue
+    }
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -buffer_name port_buffer_$added -net_name port_buffer_net_$added
+  incr added
+}
+puts "Port buffers: $added ports buffered beside buffer_ports"
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
