@@ -220,18 +220,20 @@ model:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-# Every stage to GDS, then the project's own checks and the whole sign-off.
-# Either failing stops the other, so make -k signoff runs both.
-SIGNOFF_DIR ?= build/signoff/full
+# Every stage to GDS, then the project's own checks beside the whole
+# sign-off run. Both always run to the end, and the target fails if either
+# fails. The sign-off run writes its figures to runs/signoff.csv.
+SIGNOFF_DIR  ?= build/signoff/full
+SIGNOFF_JOBS ?= 10
 -include check/check.mk
-SIGNOFF_CHECKS := $(if $(wildcard check/check.mk),own-checks)
 
-ifneq ($(SIGNOFF_CHECKS),)
-own-checks: | $(call stamp,finish)
-endif
-
-signoff: $(SIGNOFF_CHECKS) | $(call stamp,finish)
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
+signoff: | $(call stamp,finish)
+	mkdir -p $(SIGNOFF_DIR)-checks
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)-checks/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	wait $$checks || { echo "FAIL  own checks, see $(SIGNOFF_DIR)-checks/own_checks.log"; status=1; }; \
+	tail -1 $(SIGNOFF_DIR)-checks/own_checks.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -35,11 +35,14 @@ proc misses {} {
       lappend found "$label at $corner $slack ps"
     }
   }
-  foreach {label count} [list slew [sta::max_slew_violation_count] \
-      capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]] {
-    if {$count} {
-      lappend found "$count $label"
-    }
+  # The report's violators are counted, since sta::max_fanout_violation_count
+  # crashed in CheckFanouts::check on the routed block of run 09
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set count [regexp -all {\(VIOLATED\)} $text]
+  if {$count} {
+    lappend found "$count slew, capacitance or fanout violations"
   }
   return $found
 }
