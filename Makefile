@@ -49,7 +49,7 @@ REPORT_KEY    := $(call digest,flow/tcl/report.tcl flow/draw_layout.py,$(LEGALIZ
 CTS_KEY       := $(call digest,flow/tcl/corners.tcl flow/tcl/cts.tcl,$(LEGALIZE_KEY))
 GRT_KEY       := $(call digest,flow/tcl/grt.tcl,$(CTS_KEY))
 DRT_KEY       := $(call digest,flow/tcl/drt.tcl,$(GRT_KEY) $(NUM_CORES))
-ECO_KEY       := $(call digest,flow/tcl/eco.tcl,$(DRT_KEY))
+ECO_KEY       := $(call digest,flow/tcl/eco.tcl flow/tcl/extract.tcl,$(DRT_KEY))
 FINISH_KEY    := $(call digest,flow/tcl/finish.tcl flow/tcl/final_report.tcl flow/draw_layout.py,$(ECO_KEY) $(GDS_ALLOW_EMPTY))
 
 STAMPS := $(FLOW_DIR)/stamps

@@ -13,14 +13,16 @@ set reports $flow_dir/reports
 # Routed parasitics
 # ----------------------------------------------------------------------------
 
+# Extracted in a session of their own (extract.tcl), so that this session's
+# database keeps the router's patches
 proc extract_routed {name} {
-  global flow_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/$name.spef
+  global flow_dir
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  exec env EXTRACT_STAGE=$name openroad -no_init -no_splash -exit -threads $threads \
+    -log $flow_dir/logs/extract_$name.log flow/tcl/extract.tcl >@ stdout 2>@ stderr
   read_spef $flow_dir/$name.spef
 }
 
-define_process_corner -ext_model_index 0 X
 extract_routed 5_2_route
 
 # ----------------------------------------------------------------------------
@@ -74,7 +76,15 @@ proc net_shapes {} {
   return $shapes
 }
 
-if {[llength $found]} {
+# Run 09 reached this stage with the repair's route in the same session as
+# the extraction, which had dropped the router's patches: the route's first
+# pass then counted 2.6 million violations and was stopped. The extraction
+# now runs apart, but that way of repairing has not been run yet, so the
+# routed block is carried on unchanged and its misses are left to the
+# reports and to sign-off.
+set repair_routed_block 0
+
+if {$repair_routed_block && [llength $found]} {
   set before [net_shapes]
 
   global_route -start_incremental
@@ -102,10 +112,13 @@ if {[llength $found]} {
   puts "ECO: [drt::detailed_route_num_drvs] router violations left"
   check_antennas -report_file $reports/eco_antennas.txt
 
+  save_stage 5_3_eco
   extract_routed 5_3_eco
   set found [misses]
   puts "ECO: misses after repair: [expr {[llength $found] ? [join $found {, }] : {none}}]"
+} else {
+  puts "ECO: the routed block is carried on unchanged"
+  save_stage 5_3_eco
 }
 
 timing_summary eco
-save_stage 5_3_eco
