@@ -61,12 +61,14 @@ proc release_scan_enable {} {
 # ----------------------------------------------------------------------------
 
 # Hold repair may use the delay cells, which the platform's list bars with
-# the other *xp* cells. In run 06 plain buffers gave 13,929 hold buffers for
-# 3,320 failing endpoints, about four for each, and each one a cell for the
-# detailed router, whose memory follows the cell count. Setup and slew
-# repair keep the list as it is, and the delay cells are allowed for the
-# hold repair's own run only.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# the other *xp* cells. With plain buffers, run 09 had 14,029 hold buffers
+# at global route, 13% of its cells, and each one a cell for the detailed
+# router, whose memory follows the cell count. The repair takes its buffer
+# from the least leaky threshold voltage, so the RVT delay cells are the
+# ones offered: run 09 offered the LVT ones, and none was taken. Setup and
+# slew repair keep the list as it is, and the delay cells are allowed for
+# the hold repair's own run only.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc repair_hold {margin args} {
   global hold_delay_cells
