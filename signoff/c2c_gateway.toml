@@ -170,6 +170,128 @@ stage  = "layout"
 reason = "scan flops replace plain flops after synthesis and are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Unread inputs and constant outputs
+# ----------------------------------------------------------------------------
+
+# Found in the final netlist of run 09 by the structure check, and each group
+# traced to the specification
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]",
+]
+reason = "APB4 protection is not used (specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "mesh_rxsactive", "mesh_rxrsp_flitpend", "mesh_rxdat_flitpend",
+  "mesh_rxsnp_flitpend",
+]
+reason = "not used (specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[7]", "apb_pwdata[15]",
+  "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "no register has a writable field at bit 7 or above bit 14, so writes to those bits and the strobes of bytes 2 and 3 have no effect (specification, section 9)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "link_rx_data[506]", "link_rx_data[507]", "link_rx_data[508]",
+  "link_rx_data[509]", "link_rx_data[510]", "link_rx_data[511]",
+]
+reason = "bits 383 to 378 of a data flit's slots when it starts at slot 1, which are 0 and ignored when received; no single-slot flit reaches them (specification, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "mesh_rxdat_flit[4]", "mesh_rxdat_flit[5]", "mesh_rxdat_flit[6]",
+  "mesh_rxdat_flit[7]", "mesh_rxdat_flit[8]", "mesh_rxdat_flit[9]",
+  "mesh_rxdat_flit[10]", "mesh_rxdat_flit[62]", "mesh_rxdat_flit[63]",
+  "mesh_rxdat_flit[64]", "mesh_rxdat_flit[65]", "mesh_rxdat_flit[66]",
+  "mesh_rxdat_flit[67]", "mesh_rxdat_flit[68]", "mesh_rxdat_flit[69]",
+  "mesh_rxdat_flit[70]", "mesh_rxdat_flit[71]", "mesh_rxdat_flit[72]",
+  "mesh_rxdat_flit[73]", "mesh_rxdat_flit[74]", "mesh_rxdat_flit[75]",
+  "mesh_rxdat_flit[76]", "mesh_rxdat_flit[77]", "mesh_rxdat_flit[78]",
+  "mesh_rxdat_flit[79]", "mesh_rxdat_flit[80]", "mesh_rxdat_flit[81]",
+  "mesh_rxdat_flit[82]", "mesh_rxdat_flit[83]", "mesh_rxdat_flit[84]",
+  "mesh_rxdat_flit[85]", "mesh_rxdat_flit[86]", "mesh_rxdat_flit[87]",
+  "mesh_rxdat_flit[88]", "mesh_rxdat_flit[89]", "mesh_rxdat_flit[90]",
+  "mesh_rxdat_flit[91]", "mesh_rxdat_flit[92]", "mesh_rxdat_flit[93]",
+]
+reason = "TgtID of read data is replaced by the request's SrcID and BE is sent as all ones (specification, section 7.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "mesh_rxdat_flit[17]", "mesh_rxdat_flit[36]", "mesh_rxsnp_flit[10]",
+]
+reason = "bit 6 of a home node's SrcID or HomeNID: home nodes have IDs 0 to 63 and the node map is indexed by ID bits 5:0 (specification, section 7.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "mesh_rxrsp_flit[4]", "mesh_rxrsp_flit[5]", "mesh_rxrsp_flit[6]",
+  "mesh_rxrsp_flit[7]", "mesh_rxrsp_flit[8]", "mesh_rxrsp_flit[9]",
+  "mesh_rxrsp_flit[10]",
+]
+reason = "TgtID of a response from the mesh is replaced by the request's SrcID when it is restored for the link (specification, section 7.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "apb_prdata[15]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]",
+  "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]",
+]
+reason = "reserved bits read as 0, and no register has a field at bit 15 or above bit 24 (specification, section 9)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "link_tx_data[0]", "link_tx_data[3]", "link_tx_data[386]",
+  "link_tx_data[387]",
+]
+reason = "slot type bits that no type sent in that slot sets: slot 0 carries NONE, RSP or DAT and slot 3 RSP or SNP (specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "link_tx_data[359]", "link_tx_data[360]", "link_tx_data[361]",
+  "link_tx_data[362]", "link_tx_data[363]", "link_tx_data[364]",
+  "link_tx_data[365]", "link_tx_data[366]", "link_tx_data[367]",
+  "link_tx_data[368]", "link_tx_data[369]", "link_tx_data[370]",
+  "link_tx_data[371]", "link_tx_data[372]", "link_tx_data[373]",
+  "link_tx_data[374]", "link_tx_data[375]", "link_tx_data[376]",
+  "link_tx_data[377]", "link_tx_data[378]", "link_tx_data[379]",
+  "link_tx_data[380]", "link_tx_data[381]", "link_tx_data[382]",
+  "link_tx_data[383]", "link_tx_data[487]", "link_tx_data[488]",
+  "link_tx_data[489]", "link_tx_data[490]", "link_tx_data[491]",
+  "link_tx_data[492]", "link_tx_data[493]", "link_tx_data[494]",
+  "link_tx_data[495]", "link_tx_data[496]", "link_tx_data[497]",
+  "link_tx_data[498]", "link_tx_data[499]", "link_tx_data[500]",
+  "link_tx_data[501]", "link_tx_data[502]", "link_tx_data[503]",
+  "link_tx_data[504]", "link_tx_data[505]", "link_tx_data[506]",
+  "link_tx_data[507]", "link_tx_data[508]", "link_tx_data[509]",
+  "link_tx_data[510]", "link_tx_data[511]",
+]
+reason = "bits of slots 2 and 3 beyond a snoop flit and of the data flit's slots beyond bit 353, which are 0 when sent (specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "mesh_txrsp_flit[10]",
+]
+reason = "bit 6 of TgtID: every response on TXRSP goes to a home node, whose IDs are 0 to 63 (specification, section 7.1)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -179,11 +301,9 @@ from   = ["rst_core_n", "rst_apb_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, released through a two-flop reset synchronizer in their own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_apb_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so the resets are held from the pins while shifting"
+# In the shift mode scan_mode bypasses the reset synchronizers, but
+# sign-off searches that mode for nothing but the scan chains, so it has no
+# crossing entry: run 09 failed an entry for it as matching nothing.
 
 [[crossing]]
 scheme = "synchroniser"
