@@ -49,7 +49,7 @@ REPORT_KEY    := $(call digest,flow/tcl/report.tcl flow/draw_layout.py,$(LEGALIZ
 CTS_KEY       := $(call digest,flow/tcl/corners.tcl flow/tcl/cts.tcl,$(LEGALIZE_KEY))
 GRT_KEY       := $(call digest,flow/tcl/grt.tcl,$(CTS_KEY))
 DRT_KEY       := $(call digest,flow/tcl/drt.tcl,$(GRT_KEY) $(NUM_CORES))
-ECO_KEY       := $(call digest,flow/tcl/eco.tcl flow/tcl/extract.tcl,$(DRT_KEY))
+ECO_KEY       := $(call digest,flow/tcl/eco.tcl flow/tcl/extract.tcl flow/tcl/eco_route.tcl,$(DRT_KEY))
 FINISH_KEY    := $(call digest,flow/tcl/finish.tcl flow/tcl/final_report.tcl flow/draw_layout.py,$(ECO_KEY) $(GDS_ALLOW_EMPTY))
 
 STAMPS := $(FLOW_DIR)/stamps
@@ -164,9 +164,13 @@ $(call stamp,drt): | $(call stamp,grt)
 	$(call run_tcl,drt)
 	touch $@
 
+# The ECO stage's route runs in a session of its own after the repair, and
+# only when the repair left a database for it
 $(call stamp,eco): | $(call stamp,drt)
 	$(call forget,12)
+	rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_3_eco.odb
 	$(call run_tcl,eco)
+	if [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ]; then $(call run_tcl,eco_route); fi
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -79,12 +79,10 @@ proc net_shapes {} {
 # Run 09 reached this stage with the repair's route in the same session as
 # the extraction, which had dropped the router's patches: the route's first
 # pass then counted 2.6 million violations and was stopped. The extraction
-# now runs apart, but that way of repairing has not been run yet, so the
-# routed block is carried on unchanged and its misses are left to the
-# reports and to sign-off.
-set repair_routed_block 0
-
-if {$repair_routed_block && [llength $found]} {
+# now runs apart, and the route of the repaired nets runs after this
+# session has ended (eco_route.tcl), so that the router does not share the
+# machine's memory with the timing data of this one.
+if {[llength $found]} {
   set before [net_shapes]
 
   global_route -start_incremental
@@ -108,17 +106,8 @@ if {$repair_routed_block && [llength $found]} {
   puts "ECO: $changed nets to route again"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  puts "ECO: [drt::detailed_route_num_drvs] router violations left"
-  check_antennas -report_file $reports/eco_antennas.txt
-
-  save_stage 5_3_eco
-  extract_routed 5_3_eco
-  set found [misses]
-  puts "ECO: misses after repair: [expr {[llength $found] ? [join $found {, }] : {none}}]"
+  save_stage 5_3_eco_repaired
 } else {
   puts "ECO: the routed block is carried on unchanged"
   save_stage 5_3_eco
 }
-
-timing_summary eco
