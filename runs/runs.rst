@@ -5,8 +5,8 @@ Flow runs
 Each run that decided something is listed below with its record. Timing
 is at the SS corner with scan flops, 5% OCV, the 10% macro derate and
 28 ps of uncertainty, with ideal clocks up to run 05 and the built tree
-from run 06. Hold is the worst at FF. No run has reached detailed
-routing, so no DRC count is known yet.
+from run 06. Hold is the worst at FF. Run 09's figures are sign-off's, on
+the extracted final block; DRC is sign-off's drc check there.
 
 .. table:: Runs
 
@@ -21,6 +21,7 @@ routing, so no DRC count is known yet.
    06   note 3    global route  +0.7        0.0          +9.9      0         n/a    110,719    19,990
    07   8ef4600   placement     -20.4       -20.4        not run   not run   n/a    87,753     17,171
    08   81f0778   placement     -35.3       -35.3        not run   not run   n/a    88,288     17,228
+   09   f1257b1   sign-off      -7.2        -100.4       -2.7      0         0      109,834    19,744
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -29,6 +30,10 @@ and run 03 depth 6. A synthesis at depth 6 of the RTL of run 02 gave
 107,564 cells, against 108,840 at depth 8, so depth 6 is the setting
 nearest the planned 50,000 cells.
 
+Run 09 placed the frozen RTL with port buffers (90,428 cells) and took
+it through every stage to GDS and the whole sign-off run; its stages
+before the ECO stage are those of commit a483593.
+
 Note 1: the RTL of the work tree before commit 9303f36. Note 2: the RTL of
 the work tree just before commit 2536163, which committed it with small
 changes. Note 3: the RTL of run 05, placed again with the same figures.
@@ -36,5 +41,7 @@ Run 06 stopped in detailed routing, which ran out of memory.
 
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
-07_protocol_fixes.rst (runs 07 and 08). The
-picture runs/place.png is from run 08.
+07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst. The
+picture runs/place.png is from run 08 and runs/route.png from run 09.
+runs/signoff.csv is generated: make signoff writes it by ``signoff run
+--record``, and the committed copy holds run 09's sign-off figures.

@@ -7,42 +7,47 @@ mesh responses, read data and snoops go back in link containers with
 their original IDs restored. The block `c2c_gateway` is one flat level in
 ASAP7 at 1.06 GHz with ten fakeregfile_128x64 macros.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The placed layout above (run 08, drawn by `make place`) shows the inbound buffer macros along the
-north edge, the tracker pair at the centre and the outbound buffer macros
-along the south edge, each pair facing a shared pin channel.
+The routed layout above (run 09, drawn by `make finish`) shows the inbound
+buffer macros along the north edge, the tracker pair at the centre and the
+outbound buffer macros along the south edge, each pair facing a shared pin
+channel; runs/place.png is the placed layout of run 08.
 
 ## Status
 
-The block is **not signed off**. The flow is scripted to GDS, but detailed
-routing has not finished on this machine: the router ran out of its 47 GB
-twice (run 06). No routed database, GDS or whole sign-off run exists yet.
-The RTL is frozen at commit eadc31f (see RTL freeze below). Function
-figures come from `signoff --only lock,design,bench,coverage,mutants` at
-eadc31f, placement figures from run 08 (.ci/run at commit 81f0778, the
-frozen RTL), and clock tree and global route figures from run 06, which
-used the RTL of run 05.
+The block is **not signed off**. Run 09 took the frozen RTL (commit
+eadc31f) to a routed GDS and ran the whole sign-off in both modes on it:
+**SIGNOFF FAIL**, 22 checks passed, 6 failed (rtl, structure, crossings,
+slack, clocks, electrical). Structure and crossings failed on the
+configuration and pass since commit b93f313 (`--only` on run 09's block);
+the other four stand in signoff/pending. The flow of run 09 is commit
+f1257b1 (its stages before the ECO stage are those of a483593), and its
+ECO stage carried the routed block on unchanged. Every figure below is
+from run 09 unless it names another source; runs/09_first_route.rst is
+its record.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty | placed, ideal clocks: WNS -35.3 ps, TNS -35.3 ps, one ob endpoint (run 08); with the tree and at global route on the RTL of run 05: 0.0 ps and +0.7 ps | runs 06, 08 |
-| Hold at SS and FF | 10 ps uncertainty | at global route +9.9 ps at FF, +22.3 ps at SS (RTL of run 05, 14,723 hold buffers) | run 06 |
-| clk_apb | 100 MHz, 300 ps uncertainty | in the constraints, no APB path near its limit | run 03 |
-| Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | in the constraints; `signoff --early` sdc and constrained pass | .ci/run at 81f0778 |
-| Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3) | clk_core mean 464 ps, port registers up to 585 ps (`make clock-arrival`); port offset 29.4 ps; clk_apb 137 ps | run 06 |
-| Modes | func and shift | one SDC, both modes timed by `signoff --early` | .ci/run at 81f0778 |
-| Full scan and clock gating | all flops in chains, ICG gates | 30,878 scan flops in 9 chains, each shifted through by `make scan-shift-sim`; 498 clock gates | run 06 |
-| Outline | 1.6 times as tall as wide | 170.496 x 272.160 um (1.596) | run 03 |
-| Starting utilization | 45% | 44.8% at floorplan, 45.5% placed (run 08), 51.7% at global route (run 06) | runs 06, 08 |
-| Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | 37 bands, 33.3% of M7 tracks; pins M4/M6 west and east, M5 south | `make check`, run 08 |
-| SLVT share | at most 25% of cells | 5.9% placed (run 08), 4.2% at global route (run 06) | `make layout-check` |
-| Static IR drop | at most 3% per rail | not run (sources at the top's M8 crossings are in the configuration) | |
-| Throughput | 0.99 on each of four figures | 1.0000 on all four | bench run test=workload |
-| Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench run test=workload |
-| Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 88,288 placed cells at INGRESS_DEPTH 6 (run 08); 110,719 at global route with the tree and hold buffers (run 06) | runs 06, 08 |
-| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage 99.8% of lines and 98.5% of branches; 29 of 30 mutants caught, 3 survivors with written reasons | `signoff --only` at eadc31f |
-| Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs | `make four-state-sim` |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: WNS -7.2 ps, 40 of 63,259 endpoints, -100.4 ps in all; +112.2 ps at TT, +178.3 ps at FF (open) | run 09 |
+| Hold at SS and FF | 10 ps uncertainty | sign-off: -2.7 ps at FF, 5 endpoints; +1.2 ps at SS (open) | run 09 |
+| clk_apb | 100 MHz, 300 ps uncertainty | no clk_apb path among the worst paths that sign-off reports as failing | run 09 |
+| Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 41.9 ps (limit 47) | run 09 |
+| Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | mean insertion 419.2 ps at SS, port registers up to 525.9 ps (`make clock-arrival`, open); clock pin slew up to 129.8 ps on 298 flops (open) | run 09 |
+| Modes | func and shift | both timed by the whole sign-off run | run 09 |
+| Full scan and clock gating | all flops in chains, ICG gates | 30,917 scan flops in 9 chains, each shifted through by `make scan-shift-sim` on the final block; 507 clock gates | run 09 |
+| Outline | 1.6 times as tall as wide | 170.496 x 272.160 um (1.596) | run 09 |
+| Starting utilization | 45% | 45.0% at floorplan, 45.8% placed, 51.1% final | run 09 |
+| Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | signals on M2 to M7; 37 bands, 33.3% of M7 tracks, none of 5,002 signal M7 shapes in them | `make layout-check`, run 09 |
+| SLVT share | at most 25% of cells | 5.0% | `make layout-check`, run 09 |
+| Routing, DRC, LVS | no violation | router 0, sign-off routing, drc and lvs pass | run 09 |
+| Static IR drop | at most 3% per rail | 2.37% (16.6 mV) from the top's M8 strap crossings, at 123.1 mW | run 09 |
+| Throughput | 0.99 on each of four figures | 1.0000 on all four | bench, run 09 |
+| Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 09 |
+| Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 90,428 placed cells at INGRESS_DEPTH 6, 109,834 final with the tree and 14,029 hold buffers (open) | run 09 |
+| Function | bench, gate-level, coverage, mutants | 12 of 12 runs; gatesim 24 of 24 on the synthesized and final netlists; 99.8% of lines, 98.5% of branches; 29 of 30 mutants caught | run 09 |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl unproved: 946 RTL registers without partner (open) | run 09 |
+| Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs | `make four-state-sim`, run 09 |
 | ECOs | reserve and orphan, 150 cells added, 300 moved | not started | |
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -68,7 +73,7 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `make cts` | clock trees, port register balance, chain reorder by leaf, setup repair at SS and hold repair at FF |
 | `make route` | global route with repair, detailed route, and the ECO stage on the routed database |
 | `make finish` | fill, final reports in both modes, DEF, netlist, SPEF and GDS |
-| `make signoff` | everything to GDS, the own checks and the whole sign-off run |
+| `make signoff` | everything to GDS, then the own checks beside the whole sign-off run, whose figures go to runs/signoff.csv |
 | `make check` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make own-checks` | scan shift simulation, four-state simulation, layout targets, clock arrival at the port registers and the placed cell count (check/check.mk) |
@@ -78,7 +83,10 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `bash .ci/run` | what CI runs |
 
 Each stage of the flow saves its database and is redone only when the
-content of its inputs changes. .ci/run passed in a fresh clone of 81f0778
+content of its inputs changes. In run 09, with 8 threads up to global
+route and 14 after it, placement took 19 minutes, the clock tree 18,
+global route 28, detailed route 70, the finish stage 9 and the whole
+sign-off run 50 (`-j 10`); detailed routing needs about 48 GB. .ci/run passed in a fresh clone of 81f0778
 with an empty HOME in 27 minutes (4 passed, 0 failed).
 
 ## Documents
@@ -99,30 +107,37 @@ The RTL is frozen at commit eadc31f. It holds the fixes of the second
 review (DR-14 to DR-23): the requester's own CompAck forwarded, also
 beside link data, copy-back data only after the home node's DBIDResp, the
 4-slot resend store and the grant margin. From here on an RTL change
-needs a reason from a report, a review or a failing test. One such
-candidate is known: the ReadReceipt lookup of ob's head entry fails by
-35.3 ps after placement (run 08), which the clock tree stage's repair is
-expected to close as it did in run 06.
+needs a reason from a report, a review or a failing test. The ReadReceipt
+lookup of ob's head entry that failed by 35.3 ps after placement (run 08)
+was closed by the clock tree stage's repair in run 09, so it asked for no
+change.
 
 ## Open items
 
-- Detailed routing: run 06 ran out of the machine's 47 GB twice (36 GB
-  at 75% of the first pass, 45 GB in the second pass), so there is no
-  routed database, GDS, final report or whole sign-off run. The ECO stage
-  and the final report script have not run on a routed database. This
-  blocks hold, IR drop, antenna, DRC, LVS, gate-level simulation,
-  equivalence and the crossings check on the final netlist.
-- The clock tree, routing and own checks have not been run on the frozen
-  RTL; run 06 used the RTL of run 05.
-- Size: 88,288 placed cells against the planned 50,000, and 110,719 at
-  global route with the tree and 14,723 hold buffers (listed in
-  signoff/pending). INGRESS_DEPTH is 6, the setting nearest 50,000.
-- Clock arrival: clk_core port registers arrive up to 585 ps at SS
-  against the plan's 500 ps (signoff/pending).
-- Port buffers: no stage inserts buffers at the ports, which sign-off's
-  electrical checks expect.
-- One placement net, u_ob.fetch_select[10], misses the 320 ps slew limit
-  at global route by up to 36.9 ps (run 06).
+- Timing (signoff/pending): run 09 misses setup at SS by 7.2 ps on 40
+  endpoints and hold at FF by 2.7 ps on 5, and 108 pins exceed the slew
+  limit at SS. The ECO stage's repair of the routed block is written
+  (commit 20188dd), with extraction and the repair's detailed route each
+  in a session of its own; it has not closed a run yet.
+- Clock pin slew (signoff/pending): up to 129.8 ps at TT on 298 flops
+  against ASAP7's 60 ps in sign-off; the tree's leaves are not yet sized
+  for it.
+- RTL against the final netlist (signoff/pending): 946 RTL and 851 netlist
+  registers have no partner, so 32 outputs and 2,610 next states are
+  unproved, while equiv (synthesis against final) passes. Synthesis does
+  not yet keep flop names, which sign-off's help names as the remedy.
+- Clock arrival (signoff/pending): clk_core port registers arrive up to
+  525.9 ps at SS against the plan's 500 ps, by `make clock-arrival`.
+- Size (signoff/pending): 90,428 placed cells against the planned 50,000,
+  and 109,834 in the final block with the tree and 14,029 hold buffers.
+  INGRESS_DEPTH is 6, the setting nearest 50,000. Hold repair took plain
+  RVT buffers in run 09; the RVT delay cells are offered since commit
+  3984324, which no run has used yet.
+- Detailed routing peaked at 47.7 GB, just over the machine's memory, and
+  ran with a 48 GB swap file set by hand outside the repository; on a
+  machine without swap it may be stopped by the kernel, as run 06 was.
+- The power feed points assume the top's M8 straps at a 21.6 um pitch
+  (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
 - Not specified or tested: a CompAck carried beside a data flit that is
@@ -130,6 +145,5 @@ expected to close as it did in run 06.
 - CI takes 27 minutes against the 20-minute aim, because synthesis and
   placement take 23 of them.
 - Three mutants survive within the bars (15, 90, 104), each with a written
-  reason of unobservability in doc/plan.rst, section 10.2, not tried
-  again on the frozen RTL.
+  reason of unobservability in doc/plan.rst, section 10.2.
 - Both ECOs are not started.
