@@ -165,12 +165,23 @@ $(call stamp,drt): | $(call stamp,grt)
 	touch $@
 
 # The ECO stage's route runs in a session of its own after the repair, and
-# only when the repair left a database for it
+# only when the repair left a database for it. When the router stops for a
+# pin without an access point (DRT-1231), the pins are listed and the route
+# runs again with their nets' wires taken off, three times at most.
+ECO_FREE := $(FLOW_DIR)/reports/eco_free_pins.txt
+
 $(call stamp,eco): | $(call stamp,drt)
 	$(call forget,12)
-	rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_3_eco.odb
+	rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_3_eco.odb $(ECO_FREE)
 	$(call run_tcl,eco)
-	if [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ]; then $(call run_tcl,eco_route); fi
+	if [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ]; then \
+	  for attempt in 1 2 3; do \
+	    if $(call run_tcl,eco_route); then break; fi; \
+	    pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_DIR)/logs/eco_route.log | cut -d' ' -f3 | sort -u || true); \
+	    if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	    echo "$$pins" >> $(ECO_FREE); \
+	  done; \
+	fi
 	touch $@
 
 # ----------------------------------------------------------------------------
