@@ -1,6 +1,6 @@
-==============================================
+====================================================
 Run 09: the frozen RTL to GDS and the whole sign-off
-==============================================
+====================================================
 
 The frozen RTL (commit eadc31f) was taken through every stage of the flow
 at commit a483593: make place and make cts with NUM_CORES 8, then the
@@ -277,13 +277,34 @@ block, ``--only structure`` then passed 7 of 7 items and ``--only
 crossings`` 5 of 5. The rtl, slack, clocks and electrical failures stand
 in signoff/pending.
 
-8 Next
+8 Run 10: the ECO stage's repair on run 09's routed block
+=========================================================
+
+The ECO scripts of commit cd70c5e were run by hand on run 09's routed
+database (5_2_route.odb), since make would have redone the clock tree
+stage for the change of commit 3984324. Extraction in its own session
+gave the same misses as in section 5 (-16.8 ps setup at SS, -5.0 ps hold
+at FF, 108 electrical violators). The repair inserted 14 buffers on 11
+nets for slew, resized 19 cells for setup and inserted 99 hold buffers
+for 108 endpoints, and 3,300 nets lost their wires.
+
+The first route of those nets stopped at half of its first pass with
+DRT-1231 on two D pins of ib's beat side store (u_ib.beat_side[52] and
+[4100], on one net that the repair had not touched); the second, with that
+net's wires taken off, stopped on a third (u_ib.beat_side[4501]). The
+third passed its first pass with 2,273 violations (memory about 45 GB)
+and was in its second pass when this record was written. Its result, the
+final block and its timing are not known here; the finish stage and the
+sign-off run on it were not reached in this session.
+
+9 Next
 ======
 
 - Offer hold repair the RVT delay cells (done in commit 3984324, not run)
   and run the clock tree stage onward again: fewer cells for the router,
   whose peak of 47.7 GB is over the machine's memory.
 - Size the tree's leaves for ASAP7's 60 ps clock pin slew at TT.
-- Repair the routed block in the ECO stage (written in commit 20188dd).
+- Finish run 10's ECO route, or run the ECO stage again from a new clock
+  tree, and judge its block with the whole sign-off run.
 - Keep flop names through synthesis so that sign-off's rtl check can pair
   the registers.

@@ -117,8 +117,11 @@ change.
 - Timing (signoff/pending): run 09 misses setup at SS by 7.2 ps on 40
   endpoints and hold at FF by 2.7 ps on 5, and 108 pins exceed the slew
   limit at SS. The ECO stage's repair of the routed block is written
-  (commit 20188dd), with extraction and the repair's detailed route each
-  in a session of its own; it has not closed a run yet.
+  (commits 20188dd and cd70c5e), with extraction and the repair's
+  detailed route each in a session of its own. Run 10 tried it on run 09's
+  block: the repair's route stopped twice for pins without access points
+  (DRT-1231), and its third attempt had not finished when this session
+  ended, so no repaired block has been judged.
 - Clock pin slew (signoff/pending): up to 129.8 ps at TT on 298 flops
   against ASAP7's 60 ps in sign-off; the tree's leaves are not yet sized
   for it.
