@@ -25,7 +25,9 @@ the other four stand in signoff/pending. The flow of run 09 is commit
 f1257b1 (its stages before the ECO stage are those of a483593), and its
 ECO stage carried the routed block on unchanged. Every figure below is
 from run 09 unless it names another source; runs/09_first_route.rst is
-its record.
+its record. Since run 09 the flow offers hold repair the RVT delay cells
+(commit 3984324) and repairs the routed block in the ECO stage (commits
+20188dd and cd70c5e); `make signoff` has not been run at those commits.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
