@@ -292,10 +292,38 @@ The first route of those nets stopped at half of its first pass with
 DRT-1231 on two D pins of ib's beat side store (u_ib.beat_side[52] and
 [4100], on one net that the repair had not touched); the second, with that
 net's wires taken off, stopped on a third (u_ib.beat_side[4501]). The
-third passed its first pass with 2,273 violations (memory about 45 GB)
-and was in its second pass when this record was written. Its result, the
-final block and its timing are not known here; the finish stage and the
-sign-off run on it were not reached in this session.
+third, with both nets' wires taken off, routed in 23 minutes (peak
+47.5 GB) to no violation:
+
+::
+
+   0th optimization iteration   2273 violations
+   1st optimization iteration     77 violations
+   2nd optimization iteration     50 violations
+   later passes                    9, 9, 0 violations
+   router violations 0, antenna violations 0, nets without wires 0
+
+finish.tcl then gave 109,947 standard cells, 51.2% utilization and SLVT
+5.0%. The GDS and the flow's final reports were not made for this block.
+``signoff run --only slack,electrical`` on it (PARTIAL, both open):
+
+.. table:: Sign-off timing before and after the ECO repair
+
+   ==============================  ==============  ==============
+   Figure                          run 09          run 10
+   ==============================  ==============  ==============
+   worst setup, SS (ps)            -7.2            -0.4
+   setup endpoints failing, SS     40              1
+   worst hold, FF (ps)             -2.7            met
+   slew pins over, SS / TT / FF    108 / 5 / 18    6 / 5 / 6
+   ==============================  ==============  ==============
+
+The one setup miss is a register file read into a clock gate enable of
+ob's side store (u_tracker.u_copy_a rdata_out[58] to
+u_ob.g_side[108].u_clock_gate), on the register file's typical-only
+timing view. The slew misses left are the inputs of two gates on one net
+(_105196_/A1, _110120_/A1), up to 357 ps at SS. The whole sign-off was
+not run on this block.
 
 9 Next
 ======
@@ -304,7 +332,8 @@ sign-off run on it were not reached in this session.
   and run the clock tree stage onward again: fewer cells for the router,
   whose peak of 47.7 GB is over the machine's memory.
 - Size the tree's leaves for ASAP7's 60 ps clock pin slew at TT.
-- Finish run 10's ECO route, or run the ECO stage again from a new clock
-  tree, and judge its block with the whole sign-off run.
+- Run make signoff at the current flow: the ECO stage's repair took
+  run 09's block to -0.4 ps setup and 6 slew pins (run 10); the last
+  slew net and setup path need their own fix.
 - Keep flop names through synthesis so that sign-off's rtl check can pair
   the registers.

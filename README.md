@@ -122,8 +122,10 @@ change.
   (commits 20188dd and cd70c5e), with extraction and the repair's
   detailed route each in a session of its own. Run 10 tried it on run 09's
   block: the repair's route stopped twice for pins without access points
-  (DRT-1231), and its third attempt had not finished when this session
-  ended, so no repaired block has been judged.
+  (DRT-1231) and routed clean on the third attempt; sign-off's slack and
+  electrical checks on that block read -0.4 ps setup at SS on one
+  endpoint, hold met, and 6 slew pins over at SS (`--only`, not the whole
+  run).
 - Clock pin slew (signoff/pending): up to 129.8 ps at TT on 298 flops
   against ASAP7's 60 ps in sign-off; the tree's leaves are not yet sized
   for it.
