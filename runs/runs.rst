@@ -22,6 +22,7 @@ the extracted final block; DRC is sign-off's drc check there.
    07   8ef4600   placement     -20.4       -20.4        not run   not run   n/a    87,753     17,171
    08   81f0778   placement     -35.3       -35.3        not run   not run   n/a    88,288     17,228
    09   f1257b1   sign-off      -7.2        -100.4       -2.7      0         0      109,834    19,744
+   10   cd70c5e   ECO, note 4   -0.4        -0.4         met       0         n/a    109,947    19,757
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -37,7 +38,9 @@ before the ECO stage are those of commit a483593.
 Note 1: the RTL of the work tree before commit 9303f36. Note 2: the RTL of
 the work tree just before commit 2536163, which committed it with small
 changes. Note 3: the RTL of run 05, placed again with the same figures.
-Run 06 stopped in detailed routing, which ran out of memory.
+Run 06 stopped in detailed routing, which ran out of memory. Note 4: the
+ECO scripts of cd70c5e run by hand on run 09's routed block, judged by
+sign-off's slack and electrical checks alone (record 09, section 8).
 
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
