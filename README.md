@@ -88,8 +88,10 @@ Each stage of the flow saves its database and is redone only when the
 content of its inputs changes. In run 09, with 8 threads up to global
 route and 14 after it, placement took 19 minutes, the clock tree 18,
 global route 28, detailed route 70, the finish stage 9 and the whole
-sign-off run 50 (`-j 10`); detailed routing needs about 48 GB. .ci/run passed in a fresh clone of 81f0778
-with an empty HOME in 27 minutes (4 passed, 0 failed).
+sign-off run 50 (`-j 10`); detailed routing needs about 48 GB.
+.ci/run passed in a fresh clone of 9baa46e with an empty HOME in 21
+minutes (4 passed, 0 failed; placement 90,428 cells and -35.3 ps, as in
+run 09).
 
 ## Documents
 
@@ -149,8 +151,8 @@ change.
   supported, and the specification requires the order.
 - Not specified or tested: a CompAck carried beside a data flit that is
   dropped for WDATA_LINE or MAP_MISS.
-- CI takes 27 minutes against the 20-minute aim, because synthesis and
-  placement take 23 of them.
+- CI takes 21 minutes against the 20-minute aim (fresh clone of 9baa46e),
+  because synthesis and placement take 18 of them.
 - Three mutants survive within the bars (15, 90, 104), each with a written
   reason of unobservability in doc/plan.rst, section 10.2.
 - Both ECOs are not started.
