@@ -8,10 +8,11 @@ CHECK_OUT  ?= build/check
 CHECK_JOBS ?= 4
 export FLOW_HOME FLOW_DIR CHECK_OUT CHECK_JOBS
 
-SCAN_DB   ?= $(FLOW_DIR)/6_final.odb
-LAYOUT_DB ?= $(FLOW_DIR)/6_final.odb
-CLOCK_DB  ?= $(FLOW_DIR)/6_final.odb
-PLACED_DB ?= $(FLOW_DIR)/3_place.odb
+SCAN_DB    ?= $(FLOW_DIR)/6_final.odb
+LAYOUT_DB  ?= $(FLOW_DIR)/6_final.odb
+CLOCK_DB   ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
+PLACED_DB  ?= $(FLOW_DIR)/3_place.odb
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_JOBS)
 OWN_CHECKS     = scan-shift-sim four-state-sim layout-check clock-arrival placed-cells
@@ -46,7 +47,7 @@ layout-check:
 
 clock-arrival:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; CHECK_DB=$(CLOCK_DB) timeout 3600 $(CHECK_OPENROAD) check/clock_arrival.tcl \
+	set -o pipefail; CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) timeout 3600 $(CHECK_OPENROAD) check/clock_arrival.tcl \
 	  | tee $(CHECK_OUT)/clock_arrival.log
 
 placed-cells:
