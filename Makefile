@@ -164,24 +164,30 @@ $(call stamp,drt): | $(call stamp,grt)
 	$(call run_tcl,drt)
 	touch $@
 
-# The ECO stage's route runs in a session of its own after the repair, and
-# only when the repair left a database for it. When the router stops for a
-# pin without an access point (DRT-1231), the pins are listed and the route
+# The ECO stage runs two rounds, the second on the first one's routed
+# result, since rerouted nets can leave new slew or timing misses. Each
+# round's route runs in a session of its own after the repair, and only
+# when the repair left a database for it. When the router stops for a pin
+# without an access point (DRT-1231), the pins are listed and the route
 # runs again with their nets' wires taken off, three times at most.
 ECO_FREE := $(FLOW_DIR)/reports/eco_free_pins.txt
 
 $(call stamp,eco): | $(call stamp,drt)
 	$(call forget,12)
-	rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_3_eco.odb $(ECO_FREE)
-	$(call run_tcl,eco)
-	if [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ]; then \
+	rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_3_eco.odb
+	for source in 5_2_route 5_3_eco; do \
+	  rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(ECO_FREE); \
+	  export ECO_SOURCE=$$source; $(call run_tcl,eco); \
+	  cp $(FLOW_DIR)/logs/eco.log $(FLOW_DIR)/logs/eco_from_$$source.log; \
+	  [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ] || break; \
 	  for attempt in 1 2 3; do \
 	    if $(call run_tcl,eco_route); then break; fi; \
 	    pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_DIR)/logs/eco_route.log | cut -d' ' -f3 | sort -u || true); \
 	    if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
 	    echo "$$pins" >> $(ECO_FREE); \
 	  done; \
-	fi
+	  cp $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route_from_$$source.log; \
+	done
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -66,10 +66,20 @@ which the port budgets of section 8 count from, by delay buffers on the
 early ones. The scan chains are reordered by leaf after the tree, so that
 most shift paths stay within one leaf.
 
+The tree builder gives a gated branch of a few dozen flops leaves of up to
+15 sinks, however far apart the flops are placed. In run 09 the side
+store leaves spanned up to 85 um, and 298 clock pins saw up to 130 ps of
+slew at TT against the kit's 60 ps. The ECO stage therefore reads the
+routed block's extracted parasitics and gives every leaf whose flops see
+more than 60 ps at SS a twin buffer on the same input net. The two
+buffers share the sinks, split across the longer side of their box, so
+every sink keeps its number of buffers to the root.
+
 The top shares none of the block's tree, so the 5% OCV derate applies to
 the whole insertion delay of a port register. The port registers are
 therefore held to 500 ps of insertion at SS, which costs a port path at
-most 25 ps.
+most 25 ps. The figure is measured on the final block with its extracted
+parasitics (`make clock-arrival`).
 
 2.4 Modes
 ---------

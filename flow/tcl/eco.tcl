@@ -4,7 +4,10 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corner_stage 5_2_route func
+# The first round starts from the routed block and the second from the
+# first round's result
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route"}]
+load_corner_stage $source func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -23,7 +26,7 @@ proc extract_routed {name} {
   read_spef $flow_dir/$name.spef
 }
 
-extract_routed 5_2_route
+extract_routed $source
 
 # ----------------------------------------------------------------------------
 # Misses
@@ -49,8 +52,82 @@ proc misses {} {
   return $found
 }
 
-timing_summary eco_before
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder gives a gated branch of a few dozen flops leaves of up
+# to 15 sinks, however far apart they are placed. Run 09's side store
+# leaves spanned up to 85 um, and their clock pins saw up to 130 ps of
+# slew at TT. A leaf whose flops see more than the limit at SS gets a twin
+# buffer on the same input net, and the two split the sinks across the
+# longer side of their box, each placed at the middle of its half. The
+# sinks keep their number of buffers to the root. ASAP7's clock pin limit
+# at TT is 60 ps, and the same figure is held at SS.
+set eco_clock_slew 60
+
+proc slow_clock_leaves {limit} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_name [[$pin instance] cell]]
+    if {![regexp {^(DFF|SDF)} $master] || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [$net getITermCount] > 2} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc split_clock_leaf {leaf index} {
+  global block
+  set net [[$leaf findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+
+  while {[$block findInst clock_leaf_split_$index] ne "NULL"} {
+    incr index
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] clock_leaf_split_$index]
+  set twin_net [odb::dbNet_create $block clock_leaf_split_net_$index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach sink [lindex $groups 1] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+
+  foreach buffer [list $leaf $twin] group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+timing_summary eco_before_$source
+set slow_leaves [slow_clock_leaves $eco_clock_slew]
 set found [misses]
+if {[llength $slow_leaves]} {
+  lappend found "[llength $slow_leaves] clock leaves over $eco_clock_slew ps of slew"
+}
 puts "ECO: misses on the routed block: [expr {[llength $found] ? [join $found {, }] : {none}}]"
 
 # ----------------------------------------------------------------------------
@@ -86,6 +163,11 @@ if {[llength $found]} {
   set before [net_shapes]
 
   global_route -start_incremental
+  foreach leaf $slow_leaves {
+    split_clock_leaf $leaf 0
+  }
+  global_connect
+  puts "ECO: [llength $slow_leaves] clock leaves split"
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $eco_hold_margin
