@@ -37,7 +37,7 @@ GDS_ALLOW_EMPTY := fakeregfile.*
 STAGES := synth floorplan macros pins grid place stitch legalize cts grt drt eco finish report
 TOOLS  := $(shell openroad -version 2>&1; yosys -V 2>&1)
 
-SYNTH_KEY     := $(call digest,$(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS) $(FLOW_HOME) $(RTL_FILES) $(TOOLS))
+SYNTH_KEY     := $(call digest,$(RTL_FILES) flow/config.mk flow/tcl/synth_memory.tcl,$(DONT_USE_CELLS) $(FLOW_HOME) $(RTL_FILES) $(TOOLS))
 FLOORPLAN_KEY := $(call digest,flow/settings.tcl flow/tcl/common.tcl flow/tcl/floorplan.tcl,$(SYNTH_KEY))
 MACROS_KEY    := $(call digest,flow/tcl/macros.tcl,$(FLOORPLAN_KEY))
 PINS_KEY      := $(call digest,flow/tcl/pins.tcl $(wildcard flow/pins/*.txt),$(MACROS_KEY))

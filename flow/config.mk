@@ -44,6 +44,7 @@ export SYNTH_HIERARCHICAL     = 0
 
 # The side stores and queues are flop arrays by design, up to 17,000 bits.
 export SYNTH_MEMORY_MAX_BITS  = 65536
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/tcl/synth_memory.tcl
 
 # Packages imported in module headers need the slang front end.
 export SYNTH_HDL_FRONTEND     = slang
