@@ -169,7 +169,7 @@ $(call stamp,drt): | $(call stamp,grt)
 # round's route runs in a session of its own after the repair, and only
 # when the repair left a database for it. When the router stops for a pin
 # without an access point (DRT-1231), the pins are listed and the route
-# runs again with their nets' wires taken off, three times at most.
+# runs again with their nets' wires taken off, five times at most.
 ECO_FREE := $(FLOW_DIR)/reports/eco_free_pins.txt
 
 $(call stamp,eco): | $(call stamp,drt)
@@ -180,10 +180,10 @@ $(call stamp,eco): | $(call stamp,drt)
 	  export ECO_SOURCE=$$source; $(call run_tcl,eco); \
 	  cp $(FLOW_DIR)/logs/eco.log $(FLOW_DIR)/logs/eco_from_$$source.log; \
 	  [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ] || break; \
-	  for attempt in 1 2 3; do \
+	  for attempt in 1 2 3 4 5; do \
 	    if $(call run_tcl,eco_route); then break; fi; \
 	    pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_DIR)/logs/eco_route.log | cut -d' ' -f3 | sort -u || true); \
-	    if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	    if [ -z "$$pins" ] || [ $$attempt -eq 5 ]; then exit 1; fi; \
 	    echo "$$pins" >> $(ECO_FREE); \
 	  done; \
 	  cp $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route_from_$$source.log; \

@@ -436,3 +436,19 @@ Survivor 104 inverts the APB setup-phase test, so the held address and
 data load in the access phase too. APB4 holds them stable through the
 access phase, and the core samples them at least two clk_core edges after
 the request rises, so the values are the same.
+
+10.3 Equivalence
+----------------
+
+Sign-off compares the final netlist with the synthesized one (equiv) and
+with the RTL (rtl), register by register. Synthesis therefore maps the
+flop arrays to one register per element right after reading the RTL, so
+that each flop keeps the name that the RTL gives it. Without that step,
+synthesis widened the completion tracker's parts array into two words of
+640 bits before mapping it, and run 09's rtl check left 946 RTL registers
+without a partner.
+
+The 32 BE flops of ob's out_flit have no reset, and every flit loaded into
+them has BE all ones, so synthesis ties them to 1. The sign-off
+configuration lists them as replaced, and the container bits that they
+feed rest on the rtl check's random runs.
