@@ -9,47 +9,47 @@ ASAP7 at 1.06 GHz with ten fakeregfile_128x64 macros.
 
 ![Routed layout](runs/route.png)
 
-The routed layout above (run 09, drawn by `make finish`) shows the inbound
+The routed layout above (run 11, drawn by `make finish`) shows the inbound
 buffer macros along the north edge, the tracker pair at the centre and the
 outbound buffer macros along the south edge, each pair facing a shared pin
 channel; runs/place.png is the placed layout of run 08.
 
 ## Status
 
-The block is **not signed off**. Run 09 took the frozen RTL (commit
-eadc31f) to a routed GDS and ran the whole sign-off in both modes on it:
-**SIGNOFF FAIL**, 22 checks passed, 6 failed (rtl, structure, crossings,
-slack, clocks, electrical). Structure and crossings failed on the
-configuration and pass since commit b93f313 (`--only` on run 09's block);
-the other four stand in signoff/pending. The flow of run 09 is commit
-f1257b1 (its stages before the ECO stage are those of a483593), and its
-ECO stage carried the routed block on unchanged. Every figure below is
-from run 09 unless it names another source; runs/09_first_route.rst is
-its record. Since run 09 the flow offers hold repair the RVT delay cells
-(commit 3984324) and repairs the routed block in the ECO stage (commits
-20188dd and cd70c5e); `make signoff` has not been run at those commits.
+The block is **not signed off**. Run 11 took the frozen RTL (commit
+eadc31f) with the flow of commit bc3dde8 from synthesis to a routed GDS by
+`make signoff` and ran the whole sign-off in both modes on it: **SIGNOFF
+FAIL**, 24 checks passed, with rtl, slack and clocks failing only because
+their pending rows had nothing left to cover (every item passed, and the
+rows are removed since) and electrical open. Electrical misses the 320 ps
+slew limit on 53 pins of two nets, and the project's placed cell count is
+over the plan; both stand in signoff/pending. Every figure below is from
+run 11 unless it names another source; runs/11_second_pass.rst is its
+record. Commit 55a2329 since then only lets the ECO route retry five
+times instead of three.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: WNS -7.2 ps, 40 of 63,259 endpoints, -100.4 ps in all; +112.2 ps at TT, +178.3 ps at FF (open) | run 09 |
-| Hold at SS and FF | 10 ps uncertainty | sign-off: -2.7 ps at FF, 5 endpoints; +1.2 ps at SS (open) | run 09 |
-| clk_apb | 100 MHz, 300 ps uncertainty | no clk_apb path among the worst paths that sign-off reports as failing | run 09 |
-| Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 41.9 ps (limit 47) | run 09 |
-| Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | mean insertion 419.2 ps at SS, port registers up to 525.9 ps (`make clock-arrival`, open); clock pin slew up to 129.8 ps on 298 flops (open) | run 09 |
-| Modes | func and shift | both timed by the whole sign-off run | run 09 |
-| Full scan and clock gating | all flops in chains, ICG gates | 30,917 scan flops in 9 chains, each shifted through by `make scan-shift-sim` on the final block; 507 clock gates | run 09 |
-| Outline | 1.6 times as tall as wide | 170.496 x 272.160 um (1.596) | run 09 |
-| Starting utilization | 45% | 45.0% at floorplan, 45.8% placed, 51.1% final | run 09 |
-| Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | signals on M2 to M7; 37 bands, 33.3% of M7 tracks, none of 5,002 signal M7 shapes in them | `make layout-check`, run 09 |
-| SLVT share | at most 25% of cells | 5.0% | `make layout-check`, run 09 |
-| Routing, DRC, LVS | no violation | router 0, sign-off routing, drc and lvs pass | run 09 |
-| Static IR drop | at most 3% per rail | 2.37% (16.6 mV) from the top's M8 strap crossings, at 123.1 mW | run 09 |
-| Throughput | 0.99 on each of four figures | 1.0000 on all four | bench, run 09 |
-| Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 09 |
-| Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 90,428 placed cells at INGRESS_DEPTH 6, 109,834 final with the tree and 14,029 hold buffers (open) | run 09 |
-| Function | bench, gate-level, coverage, mutants | 12 of 12 runs; gatesim 24 of 24 on the synthesized and final netlists; 99.8% of lines, 98.5% of branches; 29 of 30 mutants caught | run 09 |
-| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl unproved: 946 RTL registers without partner (open) | run 09 |
-| Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs | `make four-state-sim`, run 09 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: +0.6 ps at SS, +159.0 ps at TT, +221.3 ps at FF | run 11 |
+| Hold at SS and FF | 10 ps uncertainty | sign-off: +3.0 ps at FF, +16.2 ps at SS | run 11 |
+| clk_apb | 100 MHz, 300 ps uncertainty | met in both modes at every corner (sign-off slack) | run 11 |
+| Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 46.7 ps at SS (limit 47.2) | run 11 |
+| Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | port registers 263.0 to 471.8 ps at SS with the extracted SPEF (`make clock-arrival`); clock pin slew up to 51.8 ps | run 11 |
+| Modes | func and shift | both timed by the whole sign-off run | run 11 |
+| Full scan and clock gating | all flops in chains, ICG gates | 30,909 scan flops in 9 chains, each shifted through by `make scan-shift-sim` on the final block; 507 clock gates | run 11 |
+| Outline | 1.6 times as tall as wide | 170.496 x 272.160 um (1.596) | run 11 |
+| Starting utilization | 45% | 44.9% at floorplan, 50.4% final | run 11 |
+| Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | signals on M2 to M7; 37 bands, 33.3% of M7 tracks, none of 4,774 signal M7 shapes in them | `make layout-check`, run 11 |
+| SLVT share | at most 25% of cells | 5.5% | `make layout-check`, run 11 |
+| Routing, DRC, LVS | no violation | router 0, sign-off routing, drc and lvs pass | run 11 |
+| Slew, capacitance, fanout | Liberty limits | 53 pins over the 320 ps slew limit at SS on two nets (open) | run 11 |
+| Static IR drop | at most 3% per rail | 2.36% (16.5 mV) from the top's M8 strap crossings, at 120.9 mW | run 11 |
+| Throughput | 0.99 on each of four figures | 1.0000 on all four | bench, run 11 |
+| Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 11 |
+| Size | about 50,000 cells, INGRESS_DEPTH 6 to 12 | 90,030 placed cells at INGRESS_DEPTH 6, 102,302 final with the tree and 6,685 hold cells (open) | run 11 |
+| Function | bench, gate-level, coverage, mutants | 12 of 12 runs; gatesim 24 of 24 on the synthesized and final netlists; 99.8% of lines, 98.5% of branches; 29 of 30 mutants caught | run 11 |
+| Equivalence | final netlist against synthesis and RTL | equiv and rtl pass; rtl leaves 94 of 95,474 points, behind the 32 BE flops that synthesis ties to 1, to its random runs | run 11 |
+| Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs | `make four-state-sim`, run 11 |
 | ECOs | reserve and orphan, 150 cells added, 300 moved | not started | |
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -85,13 +85,15 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `bash .ci/run` | what CI runs |
 
 Each stage of the flow saves its database and is redone only when the
-content of its inputs changes. In run 09, with 8 threads up to global
-route and 14 after it, placement took 19 minutes, the clock tree 18,
-global route 28, detailed route 70, the finish stage 9 and the whole
-sign-off run 50 (`-j 10`); detailed routing needs about 48 GB.
+content of its inputs changes. In run 11, with 14 threads, synthesis and
+placement took 24 minutes, the clock tree 12, global route 20, detailed
+route 86, the ECO stage's two rounds 130 (five route attempts, three of
+them stopped by DRT-1231), the finish stage 11 and the whole sign-off run
+about 60 (`-j 10`); detailed routing needs about 48 GB, a little more
+than the machine's memory.
 .ci/run passed in a fresh clone of 9baa46e with an empty HOME in 21
-minutes (4 passed, 0 failed; placement 90,428 cells and -35.3 ps, as in
-run 09).
+minutes (4 passed, 0 failed); it has not been run since the synthesis
+change of bc3dde8.
 
 ## Documents
 
@@ -118,31 +120,22 @@ change.
 
 ## Open items
 
-- Timing (signoff/pending): run 09 misses setup at SS by 7.2 ps on 40
-  endpoints and hold at FF by 2.7 ps on 5, and 108 pins exceed the slew
-  limit at SS. The ECO stage's repair of the routed block is written
-  (commits 20188dd and cd70c5e), with extraction and the repair's
-  detailed route each in a session of its own. Run 10 tried it on run 09's
-  block: the repair's route stopped twice for pins without access points
-  (DRT-1231) and routed clean on the third attempt; sign-off's slack and
-  electrical checks on that block read -0.4 ps setup at SS on one
-  endpoint, hold met, and 6 slew pins over at SS (`--only`, not the whole
-  run).
-- Clock pin slew (signoff/pending): up to 129.8 ps at TT on 298 flops
-  against ASAP7's 60 ps in sign-off; the tree's leaves are not yet sized
-  for it.
-- RTL against the final netlist (signoff/pending): 946 RTL and 851 netlist
-  registers have no partner, so 32 outputs and 2,610 next states are
-  unproved, while equiv (synthesis against final) passes. Synthesis does
-  not yet keep flop names, which sign-off's help names as the remedy.
-- Clock arrival (signoff/pending): clk_core port registers arrive up to
-  525.9 ps at SS against the plan's 500 ps, by `make clock-arrival`.
-- Size (signoff/pending): 90,428 placed cells against the planned 50,000,
-  and 109,834 in the final block with the tree and 14,029 hold buffers.
-  INGRESS_DEPTH is 6, the setting nearest 50,000. Hold repair took plain
-  RVT buffers in run 09; the RVT delay cells are offered since commit
-  3984324, which no run has used yet.
-- Detailed routing peaked at 47.7 GB, just over the machine's memory, and
+- Slew (signoff/pending): 53 pins over the 320 ps limit at SS, all on two
+  nets driven by placement buffers (net6038 with 102 loads and net10856).
+  The ECO stage's repair judged them by its own wire estimate, which falls
+  short of the routed wires; it should split the loads of every net that
+  the extracted parasitics show over the limit, as it does for the clock
+  leaves. That change has not been made.
+- Size (signoff/pending): 90,030 placed cells against the planned 50,000,
+  and 102,302 in the final block with the tree and 6,685 hold cells.
+  INGRESS_DEPTH is 6, the setting nearest 50,000.
+- Margins are thin: setup +0.6 ps at SS, hold +3.0 ps at FF and port skew
+  46.7 ps against 47.2 ps in run 11.
+- The ECO stage's first round repairs the sinks of split clock leaves
+  before their new wires exist; run 11's second round then met setup
+  misses of -42.1 ps and hold misses of -33.5 ps, and closed them. A block
+  whose leaves are split needs both rounds.
+- Detailed routing peaked at 47.3 GB, just over the machine's memory, and
   ran with a 48 GB swap file set by hand outside the repository; on a
   machine without swap it may be stopped by the kernel, as run 06 was.
 - The power feed points assume the top's M8 straps at a 21.6 um pitch
@@ -151,7 +144,7 @@ change.
   supported, and the specification requires the order.
 - Not specified or tested: a CompAck carried beside a data flit that is
   dropped for WDATA_LINE or MAP_MISS.
-- CI takes 21 minutes against the 20-minute aim (fresh clone of 9baa46e),
+- CI took 21 minutes against the 20-minute aim (fresh clone of 9baa46e),
   because synthesis and placement take 18 of them.
 - Three mutants survive within the bars (15, 90, 104), each with a written
   reason of unobservability in doc/plan.rst, section 10.2.
