@@ -82,7 +82,7 @@ proc slow_clock_leaves {limit} {
   return [dict values $leaves]
 }
 
-proc split_clock_leaf {leaf index} {
+proc split_buffered_net {leaf index} {
   global block
   set net [[$leaf findITerm Y] getNet]
   set sinks {}
@@ -100,12 +100,12 @@ proc split_clock_leaf {leaf index} {
   set half [expr {[llength $sorted] / 2}]
   set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 
-  while {[$block findInst clock_leaf_split_$index] ne "NULL"} {
+  while {[$block findInst split_buffer_$index] ne "NULL"} {
     incr index
   }
-  set twin [odb::dbInst_create $block [$leaf getMaster] clock_leaf_split_$index]
-  set twin_net [odb::dbNet_create $block clock_leaf_split_net_$index]
-  $twin_net setSigType CLOCK
+  set twin [odb::dbInst_create $block [$leaf getMaster] split_buffer_$index]
+  set twin_net [odb::dbNet_create $block split_net_$index]
+  $twin_net setSigType [$net getSigType]
   [$twin findITerm A] connect [[$leaf findITerm A] getNet]
   [$twin findITerm Y] connect $twin_net
   foreach sink [lindex $groups 1] {
@@ -122,8 +122,39 @@ proc split_clock_leaf {leaf index} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Slow buffered nets
+# ----------------------------------------------------------------------------
+
+# The repair judges slew by its own wire estimate, which fell short of the
+# routed wire on two placement buffer nets of run 11 (up to 364 ps against
+# 320). A buffer whose loads miss the limit in the extracted block gets a
+# twin, as a slow clock leaf does.
+proc slow_buffered_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getITermCount] <= 2} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  return [dict values $drivers]
+}
+
 timing_summary eco_before_$source
 set slow_leaves [slow_clock_leaves $eco_clock_slew]
+set slow_nets [slow_buffered_nets]
 set found [misses]
 if {[llength $slow_leaves]} {
   lappend found "[llength $slow_leaves] clock leaves over $eco_clock_slew ps of slew"
@@ -163,11 +194,11 @@ if {[llength $found]} {
   set before [net_shapes]
 
   global_route -start_incremental
-  foreach leaf $slow_leaves {
-    split_clock_leaf $leaf 0
+  foreach leaf [concat $slow_leaves $slow_nets] {
+    split_buffered_net $leaf 0
   }
   global_connect
-  puts "ECO: [llength $slow_leaves] clock leaves split"
+  puts "ECO: [llength $slow_leaves] clock leaves and [llength $slow_nets] buffered nets split"
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $eco_hold_margin

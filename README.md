@@ -25,8 +25,9 @@ rows are removed since) and electrical open. Electrical misses the 320 ps
 slew limit on 53 pins of two nets, and the project's placed cell count is
 over the plan; both stand in signoff/pending. Every figure below is from
 run 11 unless it names another source; runs/11_second_pass.rst is its
-record. Commit 55a2329 since then only lets the ECO route retry five
-times instead of three.
+record. Since then the ECO route may retry five times instead of three
+(commit 55a2329), and the ECO stage splits buffered nets that miss the
+slew limit (commit 0f0f0f0); `make signoff` has not been run with either.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -123,9 +124,11 @@ change.
 - Slew (signoff/pending): 53 pins over the 320 ps limit at SS, all on two
   nets driven by placement buffers (net6038 with 102 loads and net10856).
   The ECO stage's repair judged them by its own wire estimate, which falls
-  short of the routed wires; it should split the loads of every net that
-  the extracted parasitics show over the limit, as it does for the clock
-  leaves. That change has not been made.
+  short of the routed wires. Since commit 0f0f0f0 the stage gives a twin to
+  every buffer whose loads miss the limit in the extracted block, as it
+  does for slow clock leaves. On run 11's final block that split both
+  nets, and the repair after it left 39 nets to route; the route, the
+  final views and sign-off have not been run with it.
 - Size (signoff/pending): 90,030 placed cells against the planned 50,000,
   and 102,302 in the final block with the tree and 6,685 hold cells.
   INGRESS_DEPTH is 6, the setting nearest 50,000.
