@@ -27,7 +27,7 @@ over the plan; both stand in signoff/pending. Every figure below is from
 run 11 unless it names another source; runs/11_second_pass.rst is its
 record. Since then the ECO route may retry five times instead of three
 (commit 55a2329), and the ECO stage splits buffered nets that miss the
-slew limit (commit 0f0f0f0); `make signoff` has not been run with either.
+slew limit (commit 08893c4); `make signoff` has not been run with either.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -124,7 +124,7 @@ change.
 - Slew (signoff/pending): 53 pins over the 320 ps limit at SS, all on two
   nets driven by placement buffers (net6038 with 102 loads and net10856).
   The ECO stage's repair judged them by its own wire estimate, which falls
-  short of the routed wires. Since commit 0f0f0f0 the stage gives a twin to
+  short of the routed wires. Since commit 08893c4 the stage gives a twin to
   every buffer whose loads miss the limit in the extracted block, as it
   does for slow clock leaves. On run 11's final block that split both
   nets, and the repair after it left 39 nets to route; the route, the
