@@ -166,6 +166,8 @@ registers, 263.0 to 471.8 ps at SS with the extracted SPEF.
 ======
 
 The two slow nets want the ECO stage to judge slew by the extracted
-parasitics rather than by the repair's wire estimate, for example by
-splitting the loads of each net that the SPEF shows over the limit, as is
-done for the clock leaves. That change has not been made or run.
+parasitics rather than by the repair's wire estimate. Commit 08893c4 gives
+every buffer whose loads miss the limit in the extracted block a twin, as
+for the clock leaves. Run on run 11's final block up to the repair, it
+split both nets, repaired one setup and one hold endpoint after them and
+left 39 nets to route; the route and sign-off have not been run with it.
