@@ -92,10 +92,10 @@ route 86, the ECO stage's two rounds 130 (five route attempts, three of
 them stopped by DRT-1231), the finish stage 11 and the whole sign-off run
 about 60 (`-j 10`); detailed routing needs about 48 GB, a little more
 than the machine's memory.
-.ci/run passed in a fresh clone of 492f767 with an empty HOME in 36
-minutes (4 passed, 0 failed; 90,030 placed cells, as in run 11). Its
-synthesis took 8 minutes and its global placement 18; for the first 10
-minutes a 4-thread ECO try ran beside it. At 9baa46e it took 21 minutes.
+.ci/run passed in a fresh clone of eebf0a1 with an empty HOME in 35
+minutes with nothing else running (4 passed, 0 failed; 90,030 placed
+cells, as in run 11), and at 492f767 in 36. At 9baa46e it took 21
+minutes.
 
 ## Documents
 
@@ -148,7 +148,7 @@ change.
   supported, and the specification requires the order.
 - Not specified or tested: a CompAck carried beside a data flit that is
   dropped for WDATA_LINE or MAP_MISS.
-- CI took 36 minutes against the 20-minute aim (fresh clone of 492f767;
+- CI took 35 minutes against the 20-minute aim (fresh clone of eebf0a1;
   21 minutes at 9baa46e). Synthesis and placement take 31 of them; why
   they took longer than before the synthesis change of bc3dde8 has not
   been studied.
