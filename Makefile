@@ -52,7 +52,7 @@ REPORT_KEY    := $(call digest,flow/tcl/report.tcl flow/draw_layout.py,$(LEGALIZ
 CTS_KEY       := $(call digest,flow/tcl/corners.tcl flow/tcl/cts.tcl,$(LEGALIZE_KEY))
 GRT_KEY       := $(call digest,flow/tcl/grt.tcl,$(CTS_KEY))
 DRT_KEY       := $(call digest,flow/tcl/drt.tcl,$(GRT_KEY) $(NUM_CORES))
-ECO_KEY       := $(call digest,flow/tcl/eco.tcl flow/tcl/extract.tcl flow/tcl/eco_route.tcl,$(DRT_KEY) $(ECO_ROUNDS))
+ECO_KEY       := $(call digest,flow/eco_rounds.sh flow/tcl/eco.tcl flow/tcl/extract.tcl flow/tcl/eco_route.tcl,$(DRT_KEY) $(ECO_ROUNDS))
 FINISH_KEY    := $(call digest,flow/tcl/finish.tcl flow/tcl/final_report.tcl flow/draw_layout.py,$(ECO_KEY) $(GDS_ALLOW_EMPTY))
 
 STAMPS := $(FLOW_DIR)/stamps
@@ -167,33 +167,12 @@ $(call stamp,drt): | $(call stamp,grt)
 	$(call run_tcl,drt)
 	touch $@
 
-# The ECO stage runs rounds until the routed block shows no miss, each on
-# the previous round's routed result, since rerouted nets can leave new
-# slew or timing misses. Run 12's second round left -8.2 ps of setup behind
-# a hold buffer that its repair had judged without wire. Each round's route
-# runs in a session of its own after the repair, and only when the repair
-# left a database for it. When the router stops for a pin without an
-# access point (DRT-1231), the pins are listed and the route runs again
-# with their nets' wires taken off, five times at most.
-ECO_FREE := $(FLOW_DIR)/reports/eco_free_pins.txt
-
+# The ECO stage runs rounds until the routed block shows no miss. Run 12's
+# second round left -8.2 ps of setup behind a hold buffer that its repair
+# had judged without wire.
 $(call stamp,eco): | $(call stamp,drt)
 	$(call forget,12)
-	rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_3_eco.odb
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	  source=5_3_eco; [ $$round -gt 1 ] || source=5_2_route; \
-	  rm -f $(FLOW_DIR)/5_3_eco_repaired.odb $(ECO_FREE); \
-	  export ECO_SOURCE=$$source; $(call run_tcl,eco); \
-	  cp $(FLOW_DIR)/logs/eco.log $(FLOW_DIR)/logs/eco_round_$$round.log; \
-	  [ -f $(FLOW_DIR)/5_3_eco_repaired.odb ] || break; \
-	  for attempt in 1 2 3 4 5; do \
-	    if $(call run_tcl,eco_route); then break; fi; \
-	    pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_DIR)/logs/eco_route.log | cut -d' ' -f3 | sort -u || true); \
-	    if [ -z "$$pins" ] || [ $$attempt -eq 5 ]; then exit 1; fi; \
-	    echo "$$pins" >> $(ECO_FREE); \
-	  done; \
-	  cp $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route_round_$$round.log; \
-	done
+	bash flow/eco_rounds.sh $(FLOW_DIR) $(ECO_ROUNDS) $(NUM_CORES)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -210,18 +189,24 @@ finish: | $(call stamp,finish)
 
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written there. The stream-out script is the platform's own.
+# The steps take a flow folder, so that the revisions run them too
+define finish_steps
+	FLOW_DIR=$(1) $(OPENROAD) -log $(1)/logs/finish.log flow/tcl/finish.tcl
+	FLOW_DIR=$(1) REPORT_MODE=func  $(OPENROAD) -log $(1)/logs/final_report_func.log flow/tcl/final_report.tcl
+	FLOW_DIR=$(1) REPORT_MODE=shift $(OPENROAD) -log $(1)/logs/final_report_shift.log flow/tcl/final_report.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=c2c_gateway \
+	  -rd in_def=$(1)/6_final.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file= \
+	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1
+	python3 flow/draw_layout.py $(1)/reports/route_boxes.txt $(1)/reports/route.png
+endef
+
 $(call stamp,finish): | $(call stamp,eco)
 	$(call forget,13)
-	$(call run_tcl,finish)
-	REPORT_MODE=func  $(OPENROAD) -log $(FLOW_DIR)/logs/final_report_func.log flow/tcl/final_report.tcl
-	REPORT_MODE=shift $(OPENROAD) -log $(FLOW_DIR)/logs/final_report_shift.log flow/tcl/final_report.tcl
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_DIR)
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=c2c_gateway \
-	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file= \
-	  -rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1
-	python3 flow/draw_layout.py $(FLOW_DIR)/reports/route_boxes.txt $(FLOW_DIR)/reports/route.png
+	mkdir -p $(FLOW_DIR)/logs
+	$(call finish_steps,$(FLOW_DIR))
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -263,20 +248,25 @@ model:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-# Every stage to GDS, then the project's own checks beside the whole
-# sign-off run. Both always run to the end, and the target fails if either
-# fails. The sign-off run writes its figures to runs/signoff.csv.
-SIGNOFF_DIR  ?= build/signoff/full
+# Every stage to GDS for the base and both revisions, then the project's own
+# checks beside the whole sign-off run of each. Every run goes to its end,
+# and the target fails if any of them fails. The sign-off runs write their
+# figures to runs/signoff.csv.
+SIGNOFF_DIR  ?= build/signoff
 SIGNOFF_JOBS ?= 10
 -include check/check.mk
 -include eco/eco.mk
 
-signoff: | $(call stamp,finish)
-	mkdir -p $(SIGNOFF_DIR)-checks
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)-checks/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) --record; status=$$?; \
-	wait $$checks || { echo "FAIL  own checks, see $(SIGNOFF_DIR)-checks/own_checks.log"; status=1; }; \
-	tail -1 $(SIGNOFF_DIR)-checks/own_checks.log; \
+signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_stamp,$(revision),finish))
+	mkdir -p $(SIGNOFF_DIR)/checks
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/checks/own_checks.log 2>&1 & checks=$$!; \
+	status=0; \
+	for config in $(CONFIG) $(foreach revision,$(ECO_REVISIONS),signoff/c2c_gateway_$(revision).toml); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --out $(SIGNOFF_DIR)/$$name -j $(SIGNOFF_JOBS) --record || status=1; \
+	done; \
+	wait $$checks || { echo "FAIL  own checks, see $(SIGNOFF_DIR)/checks/own_checks.log"; status=1; }; \
+	tail -1 $(SIGNOFF_DIR)/checks/own_checks.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

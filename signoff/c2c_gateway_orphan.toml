@@ -7,9 +7,9 @@ design  = "eco/orphan/design.json"
 
 # Written by the physical ECO on the base's routed database
 [files]
-synth = "build/eco/orphan/1_synth.v"
-odb   = "build/eco/orphan/6_final.odb"
-gds   = "build/eco/orphan/6_final.gds"
+synth = "build/eco/orphan/flow/1_synth.v"
+odb   = "build/eco/orphan/flow/6_final.odb"
+gds   = "build/eco/orphan/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # ECO limits and frozen base

@@ -7,9 +7,9 @@ design  = "eco/reserve/design.json"
 
 # Written by the physical ECO on the base's routed database
 [files]
-synth = "build/eco/reserve/1_synth.v"
-odb   = "build/eco/reserve/6_final.odb"
-gds   = "build/eco/reserve/6_final.gds"
+synth = "build/eco/reserve/flow/1_synth.v"
+odb   = "build/eco/reserve/flow/6_final.odb"
+gds   = "build/eco/reserve/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # ECO limits and frozen base

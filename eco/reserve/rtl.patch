@@ -41,7 +41,7 @@ diff -ruN a/rtl/c2c_alloc.sv b/rtl/c2c_alloc.sv
        lf_ge1 <= write_taken ? (lines_base > 7'd1) : (lines_base != '0);
 +
 +      // Reserve of 16 entries for write-backs and evictions
-+      f_lt16 <= accept ? (free_base < 10'd17) : (free_base < 10'd16);
++      f_lt16 <= (accept ? free_less : free_base[8:0]) < 9'd16;
      end
    end
  
