@@ -259,7 +259,7 @@ SIGNOFF_JOBS ?= 10
 
 signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_stamp,$(revision),finish))
 	mkdir -p $(SIGNOFF_DIR)/checks
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/checks/own_checks.log 2>&1 & checks=$$!; \
+	make --no-print-directory own-checks > $(SIGNOFF_DIR)/checks/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	for config in $(CONFIG) $(foreach revision,$(ECO_REVISIONS),signoff/c2c_gateway_$(revision).toml); do \
 	  name=$$(basename $$config .toml); \
