@@ -256,6 +256,7 @@ SIGNOFF_DIR  ?= build/signoff
 SIGNOFF_JOBS ?= 10
 -include check/check.mk
 -include eco/eco.mk
+-include flow/views.mk
 
 signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_stamp,$(revision),finish))
 	mkdir -p $(SIGNOFF_DIR)/checks

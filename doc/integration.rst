@@ -160,10 +160,10 @@ from flow/settings.tcl.
    share of the width      33.3%
    ======================  ============================================
 
-The bands are routing obstructions in the block's database and appear as
-M7 obstructions in the abstract. The block's own M7 lies in the 3.072 um
-between neighbouring bands and holds its power straps (section 4) and
-signal wires. The layout check of run 12 (make layout-check) found 37
+The bands are routing obstructions in the block's database and are left
+open in the abstract, which covers the block's own M7 shapes alone. The
+block's own M7 lies in the 3.072 um between neighbouring bands and holds
+its power straps (section 4) and signal wires. The layout check of run 12 (make layout-check) found 37
 bands covering 33.3% of the M7 tracks and none of the block's 4,742
 signal M7 shapes inside them. The block routes on M2 to M7, so M8 and
 above are free for the top.
@@ -463,37 +463,45 @@ hand-off.
 8 Views
 =======
 
-The hand-off of each revision is to hold the views listed below. They are
-to be built by a make views target, which does not exist yet, so none of
-them is built. The flow's finish stage writes a GDS, DEF, netlist and
-SPEF into its build folder, but the latest such files are those of run
-12 at commit 4522159, not of the RTL frozen at b25abf3, and they are not
-a hand-off.
+make views writes the views below for the base and for each revision into
+build/views, the base's under c2c_gateway and each revision's under
+c2c_gateway_reserve and c2c_gateway_orphan. The LEF abstract and both
+Liberty models are committed in views/ (make views-commit), and sign-off
+compares the committed copies with the ones just built. The large views
+are left to make.
 
 .. table:: Views
 
-   ======================  ===================================================  ==========
-   View                    Content                                              State
-   ======================  ===================================================  ==========
-   GDS                     the routed block with fill                           not built
-   LEF abstract            outline, pins of section 2, M7 supply pins of        not built
-                           section 4 and the M7 bands of section 3 as
-                           obstructions
-   Liberty, SS and FF      timing model of each corner, each written in its     not built
-                           own session from constraints without
-                           set_driving_cell
-   netlist                 gate-level Verilog without fill, decap and taps      not built
-   SPEF                    one extraction, since ASAP7 has one set of           not built
+   ======================  ===================================================
+   View                    Content
+   ======================  ===================================================
+   GDS                     the routed block with fill
+   LEF abstract            outline, pins of section 2, the M7 straps of
+                           section 4 as supply pins, M1 to M6 and their vias
+                           as obstructions over the block, the block's own M7
+                           shapes as obstructions and the M7 bands of section
+                           3 open
+   Liberty, SS and FF      timing model of each corner, each written in its
+                           own session from the extracted block, with the
+                           func constraints read without set_driving_cell
+   netlist                 gate-level Verilog without fill, decap and taps
+   SPEF                    one extraction, since ASAP7 has one set of
                            extraction rules for both corners
-   SDC                     one per mode, func and shift                         not built
-   pin orders              the five files of flow/pins                          committed
-   ======================  ===================================================  ==========
+   SDC                     one per mode, func and shift, as read by the flow
+   pin orders              the five files of flow/pins
+   ======================  ===================================================
 
-When the Liberty models are written, they will leave out what a Liberty
-abstract of this flow leaves out. The flow has no signal integrity
-analysis, so the models carry no crosstalk. The register file has a
-typical view only, carried at both corners with its 10% derate, so every
-timing figure through a macro is an estimate.
+The Liberty models leave out what a timing model of this flow leaves out.
+The flow has no signal integrity analysis, so the models carry no
+crosstalk. The register file has a typical view only, carried at both
+corners with its 10% derate, so every timing figure through a macro is an
+estimate. The derates of the block's SDC (5% on-chip variation and the
+macro derate) are in the models' figures, so a top must not add its own
+derates on the block's arcs. VDD and VSS appear as plain input pins.
+Inputs that are unread or held by case analysis in the func mode, such as
+apb_pprot, the flitpend inputs, scan_en and scan_mode, and the constant
+bits of link_tx_data, have no arcs. The revisions keep the cell name
+c2c_gateway, so a top reads one revision at a time.
 
 9 Revisions
 ===========
@@ -529,7 +537,8 @@ instance can therefore take either revision's views in the same place,
 with the same M7 bands, feed points and pin orders, but with that
 revision's own timing models.
 
-The patched RTL and benches of both revisions are done, as patches in
-eco/ that make eco applies to a copy of the frozen RTL. Their physical ECO
-scripts on the routed base are not yet written, so no revision database
-exists, and the revisions' timing and scan chain lengths are not known.
+The patched RTL and benches of both revisions are patches in eco/ that
+make eco applies to a copy of the frozen RTL, and each revision's patch
+of the routed base is a script in the same folder (implementation plan,
+section 11). Each new flop joins the scan chain of its neighbour in the
+base, so that chain is one flop longer and has one more inversion.

@@ -299,8 +299,9 @@ flow/pins/make_pin_order.py.
 
 Signals route on M2 to M7. A third of the M7 tracks is kept for the top's
 cluster wires passing over the block, as routing blockages in bands of 24
-of every 72 tracks (1.536 um of every 4.608 um). The bands appear as
-obstructions in the abstract. The wide buses therefore rely on M4 to M6
+of every 72 tracks (1.536 um of every 4.608 um). The bands are left open
+in the abstract, whose M7 obstructions are the block's own M7 shapes. The
+wide buses therefore rely on M4 to M6
 beside the macros and port pins.
 
 7.2 Power grid
@@ -550,7 +551,57 @@ synthesis widened the completion tracker's parts array into two words of
 640 bits before mapping it, and run 09's rtl check left 946 RTL registers
 without a partner.
 
-The 32 BE flops of ob's out_flit have no reset, and every flit loaded into
-them has BE all ones, so synthesis ties them to 1. The sign-off
-configuration lists them as replaced, and the container bits that they
-feed rest on the rtl check's random runs.
+The BE field of ob's outgoing read data is driven as a constant all ones
+in the RTL (specification, section 7.5), so no register stands for it and
+the rtl check proves every point.
+
+
+11 Functional ECOs
+==================
+
+Both revisions of section 11 of the specification are taken on the base's
+routed database. The netlist, macros, clock tree, pins and outline of the
+base are kept, and every change is made by a script that finds its
+objects by name or by function.
+
+11.1 Finding the nets
+---------------------
+
+Synthesis maps and restructures the logic, so most signals of the RTL have
+no net of their own in the final netlist. The nets that a patch connects
+to are found by simulation. The final netlist of the base and generic
+netlists of the base and patched RTL are simulated with the same random
+values at every register, macro output and input port, 4,096 vectors at a
+time. The generic netlists come from the flow's own synthesis steps, stopped
+before technology mapping, so their registers carry the final netlist's
+names and the RTL's signals keep theirs. A net of the final netlist whose
+values equal a signal of the RTL, or its inverse, carries that signal.
+Addresses and opcodes that a decode compares against take the compared
+values in a share of the vectors, because a decode that is never true
+cannot be told apart from a constant. With 1,024 vectors and only the
+addresses of ERR_STATUS and IRQ_ENABLE set, all 64 clock gate enables of
+the node map matched the core reset, since their write term was never
+true.
+
+Each revision lists the signals that it needs (eco/REVISION/signals.txt).
+Where a signal of the patched RTL has no net in the base, the patch builds
+it from signals that have one.
+
+11.2 Patch and route
+--------------------
+
+A patch adds gates and flops and moves loads (eco/REVISION/patch.tcl). A
+signal that the revision changes is masked at the root of each net that
+carries it, so the buffer trees below follow. A new gate is placed at the
+middle of the placed pins on its nets and legalized with every other cell
+locked. A new flop takes the clock leaf, scan enable and master of a flop
+of the same clock and gating, and goes into that flop's scan chain just
+ahead of it, which adds one inversion to the chain. The wires of every
+changed net are taken off, the global route is updated for them alone,
+and the patched netlist is simulated against the patched RTL on every
+register and output before the detailed route. The ECO rounds and the
+final steps are those of the base (section 8 and the flow).
+
+Sign-off then proves the patched layout against the synthesis of the
+patched RTL (equiv) and the patched RTL itself (rtl), and bounds the
+change by cells added and moved.
