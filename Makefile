@@ -260,14 +260,17 @@ SIGNOFF_JOBS ?= 10
 
 signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_stamp,$(revision),finish))
 	mkdir -p $(SIGNOFF_DIR)/checks
-	make --no-print-directory own-checks > $(SIGNOFF_DIR)/checks/own_checks.log 2>&1 & checks=$$!; \
+	{ failed=0; make --no-print-directory own-checks || failed=1; \
+	  for revision in $(ECO_REVISIONS); do \
+	    make --no-print-directory revision-checks FLOW_DIR=$(ECO_DIR)/$$revision/flow CHECK_OUT=build/check/$$revision || failed=1; \
+	  done; exit $$failed; } > $(SIGNOFF_DIR)/checks/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	for config in $(CONFIG) $(foreach revision,$(ECO_REVISIONS),signoff/c2c_gateway_$(revision).toml); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config --out $(SIGNOFF_DIR)/$$name -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; \
 	wait $$checks || { echo "FAIL  own checks, see $(SIGNOFF_DIR)/checks/own_checks.log"; status=1; }; \
-	tail -1 $(SIGNOFF_DIR)/checks/own_checks.log; \
+	grep -E '^(PASS|FAIL)  (own checks|checks of)' $(SIGNOFF_DIR)/checks/own_checks.log || true; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

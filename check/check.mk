@@ -17,7 +17,7 @@ PLACED_DB  ?= $(FLOW_DIR)/3_place.odb
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_JOBS)
 OWN_CHECKS     = scan-shift-sim four-state-sim layout-check clock-arrival placed-cells
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+.PHONY: own-checks revision-checks own-checks-selftest $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -31,6 +31,18 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; \
 	echo "PASS  own checks: $(OWN_CHECKS)"
+
+# A revision's folder holds the final block alone, so the checks of the
+# placed database are left to the base
+REVISION_CHECKS = scan-shift-sim layout-check clock-arrival
+
+revision-checks:
+	@failed=""; \
+	for target in $(REVISION_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  checks of $(FLOW_DIR):$$failed"; exit 1; fi; \
+	echo "PASS  checks of $(FLOW_DIR): $(REVISION_CHECKS)"
 
 scan-shift-sim:
 	@mkdir -p $(CHECK_OUT)
