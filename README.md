@@ -79,13 +79,15 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `make cts` | clock trees, port register balance, chain reorder by leaf, setup repair at SS and hold repair at FF |
 | `make route` | global route with repair, detailed route, and the ECO stage on the routed database |
 | `make finish` | fill, final reports in both modes, DEF, netlist, SPEF and GDS |
-| `make signoff` | everything to GDS, then the own checks beside the whole sign-off run, whose figures go to runs/signoff.csv |
+| `make signoff` | the base and both revisions to GDS, then the own checks beside the whole sign-off run of each, whose figures go to runs/signoff.csv |
 | `make check` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make own-checks` | scan shift simulation, four-state simulation, layout targets, clock arrival at the port registers and the placed cell count (check/check.mk) |
 | `make own-checks-selftest` | each own check on a broken input, where it must fail |
 | `make bench` | lock, design, bench, coverage and mutants |
 | `make eco` | the patched RTL and testbench copies of both ECO revisions in build/eco |
+| `make eco-layout-reserve`, `make eco-layout-orphan` | a revision's synthesis, its patch of the base's final database (flow/eco/apply.tcl with eco/REVISION/patch.tcl), the patch's route, the ECO rounds and the final steps, in build/eco/REVISION/flow |
+| `make views` | GDS, netlist, SPEF, SDC per mode, LEF abstract and Liberty at SS and FF of the base and both revisions, in build/views; `make views-commit` copies the LEF and Liberty files to views/ |
 | `make correlation` | global-route against extracted setup slack of the worst 1,000 endpoints, by path class |
 | `make clock-gates` | each clock gate's clock against its registers' for the worst enables, after the tree |
 | `make model` | the Murphi models, outside CI (about 9 minutes) |
