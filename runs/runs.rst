@@ -27,6 +27,8 @@ there.
    11   bc3dde8   sign-off      +0.6        0.0          +3.0      0         0      102,302    19,416
    12   4522159   sign-off      -6.9        -6.9         +4.9      0         0      102,300    19,415
    13   note 5    global route  -52.2       -141.5       +6.2      0         n/a    109,594    20,655
+   14   91a03b6   detailed      -9.2        -94.4        -9.7      0         0      n/a        n/a
+                  route
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -57,10 +59,15 @@ first two rounds ran under the two-round recipe of commit d1f4ff5, and
 rounds 3 and 4 were run by hand with the same scripts under the recipe of
 commit 4522159 (record 12, section 2).
 
+Run 14 took the RTL frozen at b25abf3 from an empty build folder at 12
+threads. Its figures are those of the routed block, extracted, before the
+ECO stage; the router reported 0 violations (record 14).
+
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
-10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst.
+10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
+14_full_route.rst.
 The picture runs/place.png is
 from run 13 and runs/route.png from run 12. runs/signoff.csv is generated:
 make signoff writes it by ``signoff run --record``, and the committed copy

@@ -1,0 +1,96 @@
+=====================================================
+Run 14: the frozen RTL routed with the coarser gcells
+=====================================================
+
+Run 14 took the RTL frozen at commit b25abf3 through the flow of commit
+91a03b6 (the scripts of run 12, with the detailed router's gcells at
+1.14 um) as ``make signoff NUM_CORES=12 SIGNOFF_JOBS=10`` from an empty
+build folder, in a clean clone of that commit and with no swap file. The
+resident memory of every flow process was sampled every 15 seconds.
+
+1 Stages
+========
+
+The table gives each stage's wall time at 12 threads and the largest
+resident memory sampled in it.
+
+.. table:: Stage times of run 14
+
+   ================  ==========  ==========  ======================================
+   Stage             Minutes     Peak (GB)   Result
+   ================  ==========  ==========  ======================================
+   synthesis         6           4.0         88,696 cells, 30,919 flops
+   floorplan, grid   1           0.3
+   placement         15          1.2
+   legalization      4           2.8
+   clock tree        17          2.7         setup +3.3 ps, hold +8.1 ps at FF
+   global route      35          4.6         setup +4.1 ps, hold +8.7 ps, 0 overflow
+   detailed route    162         27.3        0 violations; the router's own peak
+                                             28.1 GB
+   ================  ==========  ==========  ======================================
+
+The detailed route's first pass ended at 55,023 violations after about 60
+minutes. The optimization passes took them to 8,105, 7,435 and 312, and
+the last passes to 0. Its memory stayed between 23 and 28 GB from the
+middle of the first pass on, against 47.3 GB in run 11 with the finer
+gcells.
+
+2 Estimated against extracted slack
+===================================
+
+make correlation's two steps were run by hand on run 14's global-route
+database and on its routed block, extracted as the ECO stage extracts it,
+before any ECO round. The endpoints are the worst 1,227 at global route.
+The figures are extracted minus estimated slack, so a negative figure is
+an estimate that was too hopeful::
+
+   class        endpoints    mean  median     p10   worst  (ps)
+   clock_gate         271     4.8     4.8    -6.0   -17.2
+   flop               817     5.5     5.5    -9.3   -26.0
+   macro_read          10    20.3    20.0    13.5    13.0
+   port_in             64     8.8     8.5     4.5     3.3
+   port_out            36     4.3     5.9    -9.1   -48.0
+   all               1198     5.6     5.8    -7.5   -48.0
+
+The estimate is pessimistic by 5.6 ps on average and hopeful by 7.5 ps or
+more on a tenth of the endpoints, so a repair that stops at a margin of
+5 ps leaves a tail of a few endpoints that miss once the block is
+extracted. The routed block before the ECO stage read -9.2 ps at SS on 21
+endpoints (the worst u_ib.in_use[11] to u_ib.data_event_high[15], then
+u_tracker.alloc_q_word_b[26] to u_tracker.u_completion.parts[155][2]),
+against +4.1 ps at global route. Run 13 showed that a larger margin
+before routing costs more than it gains, so the margin stays at 5 ps and
+the tail is left to the ECO stage, which repairs on the extracted block.
+The output ports' worst figure (-48.0 ps) comes with ample slack at
+global route, so none of them is near a miss.
+
+The clock gate report after the tree (make clock-gates) shows the same
+picture as in run 13: the gates with the tightest enables are clocked
+100 to 165 ps ahead of their registers, and all of them met setup after
+the tree's repair (worst +5.0 ps).
+
+3 ECO stage
+===========
+
+The ECO stage's first round found setup at -9.2 ps (21 endpoints), hold
+at -9.7 ps at FF (34 endpoints, most of them on the write data of ob's
+register files and on scan shift inputs), 143 slew, capacitance or
+fanout violations and 18 clock leaves over 60 ps of slew at SS. It split
+the 18 leaves and 2 buffered nets, inserted 21 buffers for slew, resized
+28 cells for setup, inserted 97 hold buffers and routed 1,348 nets again.
+That route stopped twice for scan enable pins without an access point
+(DRT-1231) and ran a third time with the wires of three scan enable nets
+taken off, then ended at 0 violations.
+
+On the routed result of round 1, setup read -29.2 ps on 20 endpoints and
+hold -17.2 ps at FF on 2. The worst path is again a hold-padded one: from
+u_tracker.alloc_q_word_b[26] through hold16344, hold22458 (145.8 ps) and
+hold16352 (119.9 ps) to u_tracker.u_completion.parts[155][2], launched
+31 ps later than it is captured (441.3 ps against 410.4 ps of clock
+network delay). hold22458 is one of round 1's hold buffers, placed on the
+shared start of the launch register's fanout, where it delays the
+setup-critical branch as much as the one that needed it. This is the
+class that run 12 showed on u_tracker.alloc_q_entry[0], and the cause the
+closure work names: the launch and capture leaves of these paths are
+skewed, and the repair pads the launch side's shared net instead of
+balancing the leaves or padding the short branch alone.

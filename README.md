@@ -24,13 +24,14 @@ three times, each for a stated reason: traffic of transactions taken
 before a core reset is dropped until CTRL.ENABLE is set (design review
 DR-24), the BE field of read data is wired as all ones, and the snoop
 response gate's enable no longer goes through the node map search (run
-12's miss). Run 13 took that RTL from an empty build folder with clock
-gate clones and a 25 ps margin before routing. Both made timing worse and
-are withdrawn, and its detailed route was stopped when its memory grew
-past what the machine holds (record 13); the router now uses coarser
-gcells, whose first pass of that route peaked at 25.6 GB. No run has yet reached sign-off with
-the RTL frozen at b25abf3. The figures below are from run 12 at commit
-4522159 unless they name another source.
+12's miss). Run 14 (record 14) takes the RTL frozen at b25abf3 through
+`make signoff` at commit 91a03b6 from an empty build folder. Its tree and
+global route met timing (+4.1 ps setup, +8.7 ps hold), and its detailed
+route ended at 0 violations with a peak of 28.1 GB, without swap. Its
+ECO stage was still running when this README was written: the first
+round's hold buffers left -29.2 ps on the routed block (record 14,
+section 3). The figures below are from run 12 at commit 4522159 unless
+they name another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,7 +55,7 @@ the RTL frozen at b25abf3. The figures below are from run 12 at commit
 | Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 in run 12 (not run since) | `make bench`, run 12 |
 | Equivalence | final netlist against synthesis and RTL | equiv and rtl pass in run 12, where rtl left 94 points behind the 32 BE flops to its random runs; those flops are gone at b25abf3, which no run has checked yet | run 12 |
 | Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs | `make four-state-sim`, run 12 |
-| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches done (design, bench, coverage and mutants pass for both; 8 gates and 1 flop, and 17 gates and 2 flops, against 80 and 2, and 40 and 1); the ECO scripts on the routed base are not written | eco/, `make eco` |
+| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database: reserve 10 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1), equiv passes on both; not yet on a routed base | eco/, flow/eco, run 14 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
@@ -94,16 +95,11 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `bash .ci/run` | what CI runs |
 
 Each stage of the flow saves its database and is redone only when the
-content of its inputs changes. In run 13, with 12 threads from an empty
-build folder, synthesis took 8 minutes, placement and legalization 27,
-the clock tree 32 and global route 58. In run 11, with 14 threads,
-detailed route took 86 minutes; in run 12 the ECO stage's four rounds
-took about 200 minutes and the whole sign-off run 52 (`-j 10`).
-Detailed routing peaked at 47.3 GB in run 11, and in run 13 grew by
-1.1 GB per 1% of its first pass; with the router's gcells now twice as
-wide its first pass peaked at 25.6 GB by the router's count (27.8 GB
-resident), with no swap file (record 13). A whole route with them has not
-been measured. .ci/run passed in a fresh clone of fd9decb with an empty HOME
+content of its inputs changes. In run 14, with 12 threads from an empty
+build folder, synthesis took 6 minutes, placement and legalization 19,
+the clock tree 17, global route 35 and detailed route 162, with a peak of
+28.1 GB (record 14); in run 12 the ECO stage's four rounds took about
+200 minutes and the whole sign-off run 52 (`-j 10`). .ci/run passed in a fresh clone of fd9decb with an empty HOME
 in 42 minutes (4 passed, 0 failed; its flow step through placement took
 37 of them, with nothing else running).
 
@@ -136,26 +132,29 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Sign-off: no run has reached sign-off with the RTL of b25abf3. The last
-  whole run (run 12) missed setup by 6.9 ps at SS on the snoop response
-  gate's enable, which the RTL change of b25abf3 takes off the node map
-  search; that is not yet seen in a run (signoff/pending).
-- Setup at its cause: the other tight clock gate enables (ib beat sides,
-  ob sides, link_rx queue entries) lose 100 to 147 ps to their gates'
-  early clocks and are left to the ECO stage. Cloning the gates and a
-  25 ps margin before routing both made timing worse (record 13). The
-  correlation between global-route and extracted slack by path class has
-  not been measured (`make correlation` needs a routed block); the 20 to
-  23 ps gap is that of runs 09 and 12.
-- Memory: run 13's detailed route grew by 1.1 GB per 1% of its first pass
-  and was stopped at 34.3 GB. Routed again with gcells twice as wide for
-  the router and no swap file, its first pass peaked at 25.6 GB (27.8 GB
-  resident) and left 60,609 violations; the peak of a whole route and of
-  the ECO routes, and whether the later passes clear the violations, have
-  not been measured. The M1 to M2 rail vias (4.66 million cuts) are 45% of the
-  growth and are unchanged.
-- The ECO scripts on the routed base, `make views` and release 1.0 are
-  not done; doc/integration.rst says which views are not yet built.
+- Sign-off: no run has reached sign-off with the RTL of b25abf3 yet; run
+  14 is in its ECO stage (signoff/pending keeps run 12's -6.9 ps).
+- Hold buffers on setup-critical paths: run 14's first ECO round put a
+  146 ps hold buffer on the shared start of u_tracker.alloc_q_word_b[26]'s
+  fanout, whose launch clock is 31 ps later than its capture clock, and
+  the routed result missed setup by 29.2 ps there. The leaves of such
+  paths are to be balanced, or the short branch padded alone.
+- Correlation (record 14): extracted slack is 5.6 ps better than the
+  global-route estimate on average and 7.5 ps or more worse on a tenth of
+  the worst endpoints; the pre-route margin stays at 5 ps and the tail is
+  left to the ECO stage.
+- Memory: run 14's detailed route peaked at 28.1 GB and its first ECO
+  route at 25.7 GB resident, with no swap; the later ECO routes are
+  recorded as they end. The M1 to M2 rail vias are unchanged.
+- ECO revisions: the patches are scripts (flow/eco, eco/REVISION), tried
+  on run 14's global-route database, where both simulated equal to their
+  patched RTL and passed sign-off's equiv (reserve 10 gates and 1 flop,
+  orphan 20 gates and 2 flops, against estimates of 80 and 2, and 40 and
+  1). No revision has been built on a routed base, so their routes,
+  cells moved, timing and sign-off are open.
+- `make views` is written and was tried on run 14's global-route database
+  with estimated parasitics only; no views are committed, and release 1.0
+  is not done.
 - Margins were thin in run 12: hold +4.9 ps at FF, port skew 45.7 ps
   against 47.2 ps and the worst slew 318.2 ps against 320 ps.
 - The power feed points assume the top's M8 straps at a 21.6 um pitch
