@@ -94,3 +94,39 @@ class that run 12 showed on u_tracker.alloc_q_entry[0], and the cause the
 closure work names: the launch and capture leaves of these paths are
 skewed, and the repair pads the launch side's shared net instead of
 balancing the leaves or padding the short branch alone.
+
+4 Scan inputs behind shared hold buffers
+========================================
+
+The short path that hold22458 was inserted for is a scan shift path: the
+QN of u_tracker.alloc_q_word_b[26] also feeds the SI of the next flop in
+its chain, u_rsp_restore.u_queue.g_entry[2].entry_data[46], which is
+clocked 49 ps after it at FF. The hold repair padded the net that the
+scan input shares with the logic, so the logic branch took the delay
+that only the shift path needed.
+
+The hold repair of flow/tcl/corners.tcl, which the tree, global route
+and ECO stages share, now moves the logic loads of every hold buffer that
+also feeds a scan input (directly or through further hold buffers) back
+to the buffer's input, and then repairs hold once more, so that each
+branch is padded for its own need. It was tried by hand on round 1's
+routed result with its extracted parasitics, with the new and changed
+nets estimated:
+
+.. table:: Hold repair of round 1's result, old and new
+
+   ==============================  ==============  ==============
+   Figure                          round 1 routed  after the new
+                                                   hold repair
+   ==============================  ==============  ==============
+   worst setup, SS (ps)            -29.2           +6.0
+   failing setup endpoints         20              0
+   worst hold, FF (ps)             -15.6           +5.1
+   hold buffers                    7,186           7,289
+   hold cells under 30 ps setup    3               2
+   ==============================  ==============  ==============
+
+The logic loads of 94 hold buffers moved, and the second repair inserted
+9 buffers for the hold misses that this left; u_tracker.u_completion.
+parts[155][2] went from -29.2 to +25.8 ps. Run 14 itself goes on with the
+scripts of its commit, so this is seen in a run only from the next one.

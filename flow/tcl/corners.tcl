@@ -70,14 +70,89 @@ proc release_scan_enable {} {
 # the hold repair's own run only.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# A hold buffer that feeds a scan input beside logic delays the logic too.
+# Run 14's first ECO round put 146 ps on the shared start of
+# u_tracker.alloc_q_word_b[26]'s fanout for the scan input of the next
+# flop in its chain, and the logic branch then missed setup by 29 ps. The
+# logic loads of such a buffer go back to its input, and the repair runs
+# once more, so that each branch is padded for its own need alone.
 proc repair_hold {margin args} {
   global hold_delay_cells
   unset_dont_use $hold_delay_cells
-  set code [catch {repair_timing -hold -hold_margin $margin {*}$args} message]
+  set code [catch {
+    repair_timing -hold -hold_margin $margin {*}$args
+    set moved [separate_shift_loads]
+    puts "Hold repair: logic loads of $moved hold buffers moved off their scan inputs' padding"
+    if {$moved} {
+      repair_timing -hold -hold_margin $margin {*}$args
+    }
+  } message]
   set_dont_use $hold_delay_cells
   if {$code} {
     return -code error $message
   }
+}
+
+# A scan input, or a hold buffer whose loads are all such
+proc shift_load {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![string match hold* [$inst getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && ![shift_load $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc separate_shift_loads {} {
+  set moved 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match hold* [$inst getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL"} {
+        continue
+      }
+      set shift 0
+      set logic {}
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[shift_load $load]} {
+          incr shift
+        } else {
+          lappend logic $load
+        }
+      }
+      if {$shift && [llength $logic]} {
+        foreach load $logic {
+          $load disconnect
+          $load connect $input
+        }
+        incr found
+      }
+    }
+    incr moved $found
+    if {!$found} {
+      break
+    }
+  }
+  return $moved
 }
 
 # ----------------------------------------------------------------------------
