@@ -95,6 +95,27 @@ closure work names: the launch and capture leaves of these paths are
 skewed, and the repair pads the launch side's shared net instead of
 balancing the leaves or padding the short branch alone.
 
+Round 2 resized 2 cells, which took setup from -29.2 to +6.0 ps, inserted
+9 hold buffers and routed 51 nets again. On its routed and extracted
+result round 3 found no miss (setup +6.0 ps at SS, hold +5.1 ps at FF,
+no hold cell on a path with less than 30 ps of setup, 7,195 hold cells),
+and the stage ended.
+
+.. table:: ECO routes of run 14
+
+   ========  ==========  ===========  ==============  ===============
+   Round     Nets        Minutes      Router peak     Sampled peak
+                                      (GB)            resident (GB)
+   ========  ==========  ===========  ==============  ===============
+   1         1,348       25 (third    26.0            25.3
+                         attempt)
+   2         51          22           25.5            24.8
+   ========  ==========  ===========  ==============  ===============
+
+Every route of run 14 stayed below 30 GB with no swap file. The minutes
+are the router's own, without its pin access step, and round 1's two
+stopped attempts took about 10 minutes each.
+
 4 Scan inputs behind shared hold buffers
 ========================================
 

@@ -29,6 +29,7 @@ there.
    13   note 5    global route  -52.2       -141.5       +6.2      0         n/a    109,594    20,655
    14   91a03b6   detailed      -9.2        -94.4        -9.7      0         0      n/a        n/a
                   route
+   14   91a03b6   ECO, round 3  +6.0        0.0          +5.1      0         0      n/a        n/a
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -60,8 +61,9 @@ rounds 3 and 4 were run by hand with the same scripts under the recipe of
 commit 4522159 (record 12, section 2).
 
 Run 14 took the RTL frozen at b25abf3 from an empty build folder at 12
-threads. Its figures are those of the routed block, extracted, before the
-ECO stage; the router reported 0 violations (record 14).
+threads. Its first row is the routed block, extracted, before the ECO
+stage, and its second the block after two ECO rounds, as the third round
+found it; the router reported 0 violations after each route (record 14).
 
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,

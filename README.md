@@ -28,9 +28,11 @@ response gate's enable no longer goes through the node map search (run
 `make signoff` at commit 91a03b6 from an empty build folder. Its tree and
 global route met timing (+4.1 ps setup, +8.7 ps hold), and its detailed
 route ended at 0 violations with a peak of 28.1 GB, without swap. Its
-ECO stage was still running when this README was written: the first
-round's hold buffers left -29.2 ps on the routed block (record 14,
-section 3). The figures below are from run 12 at commit 4522159 unless
+ECO stage took two rounds: the first round's hold buffers left -29.2 ps
+on the routed block, the second resized 2 cells, and the third round
+found setup +6.0 ps at SS and hold +5.1 ps at FF on the extracted block
+(record 14, section 3). Its final steps and sign-off run were still
+running when this README was written. The figures below are from run 12 at commit 4522159 unless
 they name another source.
 
 | Target | Specification | Measured | Source |
@@ -133,19 +135,21 @@ reason from a report, a review or a failing test.
 ## Open items
 
 - Sign-off: no run has reached sign-off with the RTL of b25abf3 yet; run
-  14 is in its ECO stage (signoff/pending keeps run 12's -6.9 ps).
+  14 is in its final steps (signoff/pending keeps run 12's -6.9 ps).
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
-  146 ps hold buffer on the shared start of u_tracker.alloc_q_word_b[26]'s
-  fanout, whose launch clock is 31 ps later than its capture clock, and
-  the routed result missed setup by 29.2 ps there. The leaves of such
-  paths are to be balanced, or the short branch padded alone.
+  146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
+  shares between logic and the next flop's scan input, and the logic
+  missed setup by 29.2 ps. The hold repair now pads scan inputs apart
+  from the logic (commit 73be31b; by hand on that result, -29.2 to
+  +6.0 ps, record 14, section 4), which no run has used yet.
 - Correlation (record 14): extracted slack is 5.6 ps better than the
   global-route estimate on average and 7.5 ps or more worse on a tenth of
   the worst endpoints; the pre-route margin stays at 5 ps and the tail is
   left to the ECO stage.
-- Memory: run 14's detailed route peaked at 28.1 GB and its first ECO
-  route at 25.7 GB resident, with no swap; the later ECO routes are
-  recorded as they end. The M1 to M2 rail vias are unchanged.
+- Memory: run 14's detailed route peaked at 28.1 GB and its two ECO
+  routes at 26.0 and 25.5 GB by the router's count, with no swap. The
+  revisions' routes are not yet measured. The M1 to M2 rail vias are
+  unchanged.
 - ECO revisions: the patches are scripts (flow/eco, eco/REVISION), tried
   on run 14's global-route database, where both simulated equal to their
   patched RTL and passed sign-off's equiv (reserve 10 gates and 1 flop,
