@@ -151,3 +151,16 @@ The logic loads of 94 hold buffers moved, and the second repair inserted
 9 buffers for the hold misses that this left; u_tracker.u_completion.
 parts[155][2] went from -29.2 to +25.8 ps. Run 14 itself goes on with the
 scripts of its commit, so this is seen in a run only from the next one.
+
+5 Reserve patch on the final block
+==================================
+
+The reserve revision's patch was applied by hand (the steps of make
+eco-layout-reserve, with run 14's final database as the base and the
+generic reference netlists of the session) to run 14's final block while
+its sign-off run began. It found the same six signals, added 10 gates and
+1 flop, left 23 nets to route, and the patched netlist simulated equal to
+the patched RTL on all 31,997 registers and outputs. Its route was
+stopped in pin access, because the sign-off run's main process held
+17 GB beside it and the route's own peak of about 26 GB would not have
+fitted. No revision has been routed yet.
