@@ -228,7 +228,8 @@ module four_state_tb;
   // --------------------------------------------------------------------------
   // APB master
   // --------------------------------------------------------------------------
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe = 4'hf);
     int waited;
     @(posedge clk_apb);
     apb_psel    <= 1'b1;
@@ -236,7 +237,7 @@ module four_state_tb;
     apb_pwrite  <= write;
     apb_paddr   <= address;
     apb_pwdata  <= write ? data : 'x;
-    apb_pstrb   <= write ? 4'hf : 4'h0;
+    apb_pstrb   <= write ? strobe : 4'h0;
     apb_pprot   <= 3'b000;
     @(posedge clk_apb);
     apb_penable <= 1'b1;
@@ -298,6 +299,11 @@ module four_state_tb;
     apb_access(1'b1, 12'h00c, 32'h0000_001f);
     apb_access(1'b0, 12'h004, 32'h0);
 
+    // link_rx grants credits only once CTRL.ENABLE is set after each core
+    // reset, so it is written by byte 2 alone after each one
+    apb_access(1'b1, 12'h000, 32'h0001_0000, 4'b0100);
+    core_cycles(40);
+
     // rst_core_n alone, with an APB read during it
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -311,6 +317,7 @@ module four_state_tb;
     phase = "after rst_core_n alone";
     core_cycles(80);
     apb_access(1'b0, 12'h004, 32'h0);
+    apb_access(1'b1, 12'h000, 32'h0001_0000, 4'b0100);
 
     // rst_apb_n alone, then an access at once
     @(negedge clk_apb);
@@ -336,7 +343,8 @@ module four_state_tb;
     phase = "after both resets";
     core_cycles(80);
     apb_access(1'b0, 12'h004, 32'h0);
-    core_cycles(20);
+    apb_access(1'b1, 12'h000, 32'h0001_0000, 4'b0100);
+    core_cycles(40);
 
     $display("Activity: %0d link_rx_credit pulses, %0d cycles with both mesh links in RUN, %0d APB error responses",
              link_credits_seen, run_cycles, error_responses);

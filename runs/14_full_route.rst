@@ -164,3 +164,27 @@ the patched RTL on all 31,997 registers and outputs. Its route was
 stopped in pin access, because the sign-off run's main process held
 17 GB beside it and the route's own peak of about 26 GB would not have
 fitted. No revision has been routed yet.
+
+6 Final block
+=============
+
+The final report of the block, in the func mode with the extracted
+parasitics, gives the figures below::
+
+   standard cells               103320
+   flops                        30919
+   clock tree buffers           5030
+   hold cells                   7195
+   SLVT share of cells          4.9%
+   standard cell area           19499.6 um2
+   utilization                  50.6%
+   worst setup slack, SS        6.0 ps
+   worst hold slack, FF         5.1 ps
+   worst hold slack, SS         14.6 ps
+
+The worst setup endpoints at SS are u_ib.data_event_high[15] (+6.0 ps,
+from u_ib.in_use[11]), u_ob.out_header[32] (+7.9 ps, from u_ob.head[36])
+and link_tx_data[234] (+8.3 ps). The worst hold endpoints at FF are
+u_mesh_rx.u_snp.u_queue.g_entry[2].entry_data[72] (+5.1 ps) and the scan
+inputs of u_ob.g_side[114].side_value[46] and u_ib.next_select[23]
+(+5.1 and +5.2 ps). runs/route.png is run 14's final block.
