@@ -16,47 +16,46 @@ channel; runs/place.png is the placed layout of run 13 (RTL of 95a3ab2).
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run is run 12
-(commit 4522159, the RTL of commit eadc31f): **SIGNOFF FAIL**, 26 checks
-passed, slack failed on one endpoint that misses setup at SS by 6.9 ps,
-the snoop response clock gate's enable. Since then the RTL has changed
-three times, each for a stated reason: traffic of transactions taken
-before a core reset is dropped until CTRL.ENABLE is set (design review
-DR-24), the BE field of read data is wired as all ones, and the snoop
-response gate's enable no longer goes through the node map search (run
-12's miss). Run 14 (record 14) takes the RTL frozen at b25abf3 through
-`make signoff` at commit 91a03b6 from an empty build folder. Its tree and
-global route met timing (+4.1 ps setup, +8.7 ps hold), and its detailed
-route ended at 0 violations with a peak of 28.1 GB, without swap. Its
-ECO stage took two rounds: the first round's hold buffers left -29.2 ps
-on the routed block, the second resized 2 cells, and the third round
-found setup +6.0 ps at SS and hold +5.1 ps at FF on the extracted block
-(record 14, section 3). Its final steps and sign-off run were still
-running when this README was written. The figures below are from run 12 at commit 4522159 unless
-they name another source.
+The block is **not signed off**. Run 14 (record 14) took the RTL frozen
+at b25abf3 through `make signoff NUM_CORES=12` at commit 91a03b6 from an
+empty build folder, with no swap file. Its detailed route ended at 0
+violations with a peak of 28.1 GB, its ECO stage met timing in two rounds,
+and its final block reads setup +6.0 ps at SS and hold +5.1 ps at FF.
+Sign-off passed every check it had finished when this README was written
+(lock, size, structure, placement, design, grid, bench, crossings,
+coverage, equiv, macros, lvs, electrical, parasitics, corners, power,
+gatesim, ir, drc, mutants, routing and rtl). Slack failed only on its
+pending row, which asked to be removed since nothing failed under it; the
+row is gone from signoff/pending at commit 12b16de. The project's own
+checks failed four-state-sim, whose bench predated CTRL.ENABLE and saw no
+link credit; its bench now sets ENABLE and passes (12b16de). The timing
+audits and the remaining checks of run 14's sign-off were still running,
+so its verdict is not stated here. Neither revision has a routed layout.
+The figures below are from run 14 where they name it, and from run 12 at
+commit 4522159 otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: -6.9 ps at SS on 1 of 63,243 endpoints (open), +160.0 ps at TT, +222.8 ps at FF | run 12 |
-| Hold at SS and FF | 10 ps uncertainty | sign-off: +4.9 ps at FF, +13.1 ps at SS | run 12 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty | +6.0 ps at SS on the extracted final block (flow report); sign-off slack passes every item but its stale pending row | run 14 |
+| Hold at SS and FF | 10 ps uncertainty | +5.1 ps at FF, +14.6 ps at SS (flow report); sign-off slack as above | run 14 |
 | clk_apb | 100 MHz, 300 ps uncertainty | met in both modes at every corner (sign-off slack) | run 12 |
 | Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 45.7 ps at SS (limit 47.2) | run 12 |
-| Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | port registers 264.7 to 471.6 ps at SS with the extracted SPEF (`make clock-arrival`); clock pin slew up to 51.7 ps | run 12 |
+| Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | port registers 262.8 to 479.0 ps at SS with the extracted SPEF (`make clock-arrival`) | run 14 |
 | Modes | func and shift | both timed by the whole sign-off run | run 12 |
-| Full scan and clock gating | all flops in chains, ICG gates | 30,909 scan flops in 9 chains, each shifted through by `make scan-shift-sim` on the final block; 507 clock gates | run 12 |
+| Full scan and clock gating | all flops in chains, ICG gates | 30,919 scan flops in 9 chains, each shifted through by `make scan-shift-sim` on the final block; 507 clock gates | run 14 |
 | Outline | 1.6 times as tall as wide; die area at most 46,500 um2 (goal) | 170.496 x 272.160 um (1.596), 46,402 um2 | floorplan, runs 12 and 13 |
 | Starting utilization | 45% | 44.9% at floorplan, 50.4% final | run 12 |
 | Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | signals on M2 to M7; 37 bands, 33.3% of M7 tracks, none of 4,742 signal M7 shapes in them | `make layout-check`, run 12 |
-| SLVT share | at most 25% of cells | 5.5% | `make layout-check`, run 12 |
-| Routing, DRC, LVS | no violation | router 0, sign-off routing, drc and lvs pass | run 12 |
+| SLVT share | at most 25% of cells | 4.9% | `make layout-check`, run 14 |
+| Routing, DRC, LVS | no violation | router 0; sign-off routing, drc and lvs pass | run 14 |
 | Slew, capacitance, fanout | Liberty limits | every pin within its limits; worst slew 318.2 ps at SS against 320 | run 12 |
 | Static IR drop | at most 3% per rail | 2.36% (16.5 mV) from the top's M8 strap crossings, at 120.9 mW | run 12 |
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | bench, run 12 |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 12 |
-| Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,801 placed cells at INGRESS_DEPTH 6 (run 13); 90,030 placed and 102,300 final with the tree and 6,682 hold cells in run 12 | `make placed-cells`, runs 12 and 13 |
-| Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 in run 12 (not run since) | `make bench`, run 12 |
-| Equivalence | final netlist against synthesis and RTL | equiv and rtl pass in run 12, where rtl left 94 points behind the 32 BE flops to its random runs; those flops are gone at b25abf3, which no run has checked yet | run 12 |
-| Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs | `make four-state-sim`, run 12 |
+| Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,454 placed cells at INGRESS_DEPTH 6, 1.005 times the plan; 103,320 final with the tree and 7,195 hold cells | `make placed-cells`, run 14 |
+| Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 on run 14's final netlist | `make bench`, run 14 |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points (bits of u_mesh_tx.u_req.port_data) resting on its random runs | run 14 |
+| Four-state reset | no control output unknown after either reset | failed in run 14 because its bench never set CTRL.ENABLE and saw no link credit; with ENABLE set, 17 control outputs known in 3 runs on the RTL (12b16de) | `make four-state-sim` |
 | ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database: reserve 10 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1), equiv passes on both; not yet on a routed base | eco/, flow/eco, run 14 |
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -134,8 +133,9 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Sign-off: no run has reached sign-off with the RTL of b25abf3 yet; run
-  14 is in its final steps (signoff/pending keeps run 12's -6.9 ps).
+- Sign-off: run 14's verdict is not stated (its last checks were still
+  running); no run has yet gone through make signoff with the base and
+  both revisions.
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
   146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
   shares between logic and the next flop's scan input, and the logic
