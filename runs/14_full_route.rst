@@ -188,3 +188,21 @@ and link_tx_data[234] (+8.3 ps). The worst hold endpoints at FF are
 u_mesh_rx.u_snp.u_queue.g_entry[2].entry_data[72] (+5.1 ps) and the scan
 inputs of u_ob.g_side[114].side_value[46] and u_ib.next_select[23]
 (+5.1 and +5.2 ps). runs/route.png is run 14's final block.
+
+7 Verdict
+=========
+
+The whole sign-off run took 76 minutes (``-j 10``) and the whole make
+signoff 446 minutes. Its last line::
+
+   SIGNOFF FAIL c2c_gateway (not signed off): 27 passed; failed: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack passed 36 of its 37 items, with setup +6.0 ps at SS and hold
++4.8 ps at FF, and failed the last because nothing failed under the
+pending row c2c_gateway:slack, which sign-off asked to be removed. The
+rtl check left 26 of 95,531 points (bits of u_mesh_tx.u_req.port_data)
+to its random runs. Power read 119.5 mW. The own checks passed but for
+four-state-sim, whose bench never wrote CTRL.ENABLE and so saw no
+link_rx credit. The pending row and the bench are fixed at commit
+12b16de, which no run has used. runs/signoff.csv holds run 14's figures.

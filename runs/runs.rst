@@ -29,7 +29,7 @@ there.
    13   note 5    global route  -52.2       -141.5       +6.2      0         n/a    109,594    20,655
    14   91a03b6   detailed      -9.2        -94.4        -9.7      0         0      n/a        n/a
                   route
-   14   91a03b6   ECO, round 3  +6.0        0.0          +5.1      0         0      n/a        n/a
+   14   91a03b6   sign-off      +6.0        0.0          +4.8      0         0      103,320    19,500
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -62,8 +62,8 @@ commit 4522159 (record 12, section 2).
 
 Run 14 took the RTL frozen at b25abf3 from an empty build folder at 12
 threads. Its first row is the routed block, extracted, before the ECO
-stage, and its second the block after two ECO rounds, as the third round
-found it; the router reported 0 violations after each route (record 14).
+stage, and its second the sign-off run on the final block, which failed
+only on its stale slack pending row (record 14).
 
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,

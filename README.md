@@ -18,26 +18,23 @@ channel; runs/place.png is the placed layout of run 13 (RTL of 95a3ab2).
 
 The block is **not signed off**. Run 14 (record 14) took the RTL frozen
 at b25abf3 through `make signoff NUM_CORES=12` at commit 91a03b6 from an
-empty build folder, with no swap file. Its detailed route ended at 0
-violations with a peak of 28.1 GB, its ECO stage met timing in two rounds,
-and its final block reads setup +6.0 ps at SS and hold +5.1 ps at FF.
-Sign-off passed every check it had finished when this README was written
-(lock, size, structure, placement, design, grid, bench, crossings,
-coverage, equiv, macros, lvs, electrical, parasitics, corners, power,
-gatesim, ir, drc, mutants, routing and rtl). Slack failed only on its
-pending row, which asked to be removed since nothing failed under it; the
-row is gone from signoff/pending at commit 12b16de. The project's own
-checks failed four-state-sim, whose bench predated CTRL.ENABLE and saw no
-link credit; its bench now sets ENABLE and passes (12b16de). The timing
-audits and the remaining checks of run 14's sign-off were still running,
-so its verdict is not stated here. Neither revision has a routed layout.
-The figures below are from run 14 where they name it, and from run 12 at
-commit 4522159 otherwise.
+empty build folder, with no swap file, in 446 minutes. Its detailed route
+ended at 0 violations with a peak of 28.1 GB, its ECO stage met timing in
+two rounds, and its sign-off run ended in **SIGNOFF FAIL** with 27 checks
+passed and one failed: slack passed 36 of its 37 items, setup +6.0 ps at
+SS and hold +4.8 ps at FF, and failed the last one because nothing failed
+under its pending row, which it asked to be removed. The row is gone from
+signoff/pending at commit 12b16de. The project's own checks failed
+four-state-sim, whose bench predated CTRL.ENABLE and saw no link credit;
+its bench now sets ENABLE and passes (12b16de). No run at the current
+commit has been made, and neither revision has a routed layout. The
+figures below are from run 14 at commit 91a03b6 where they name it, and
+from run 12 at commit 4522159 otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty | +6.0 ps at SS on the extracted final block (flow report); sign-off slack passes every item but its stale pending row | run 14 |
-| Hold at SS and FF | 10 ps uncertainty | +5.1 ps at FF, +14.6 ps at SS (flow report); sign-off slack as above | run 14 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: +6.0 ps at SS; slack failed only on its stale pending row | run 14 |
+| Hold at SS and FF | 10 ps uncertainty | sign-off: +4.8 ps at FF; +14.6 ps at SS in the flow report | run 14 |
 | clk_apb | 100 MHz, 300 ps uncertainty | met in both modes at every corner (sign-off slack) | run 12 |
 | Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 45.7 ps at SS (limit 47.2) | run 12 |
 | Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | port registers 262.8 to 479.0 ps at SS with the extracted SPEF (`make clock-arrival`) | run 14 |
@@ -133,9 +130,11 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Sign-off: run 14's verdict is not stated (its last checks were still
-  running); no run has yet gone through make signoff with the base and
-  both revisions.
+- Sign-off: run 14 ended in SIGNOFF FAIL on its stale slack pending row
+  alone, now removed; no run has yet gone through make signoff with the
+  base and both revisions at the current commit. Run 14's make signoff
+  took 446 minutes for the base alone, so the whole run will span more
+  than one working session, resuming from its saved stages.
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
   146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
   shares between logic and the next flop's scan input, and the logic
