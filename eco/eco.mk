@@ -41,6 +41,10 @@ eco_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/
 eco_key   = $(call digest,eco/$(1)/rtl.patch eco/$(1)/patch.tcl eco/$(1)/signals.txt $(ECO_SCRIPTS),$(FINISH_KEY) $(SYNTH_KEY))
 eco_stamp = $(ECO_DIR)/$(1)/flow/stamps/$(2).$(call eco_key,$(1))
 
+# Each revision's layout waits for the one before it, since two routes
+# side by side would need twice the router's 26 GB
+eco_after = $(if $(filter orphan,$(1)),$(call eco_stamp,reserve,finish))
+
 .PHONY: $(addprefix eco-layout-,$(ECO_REVISIONS))
 
 define eco_layout_rules
@@ -55,7 +59,7 @@ $(call eco_stamp,$(1),synth): | $(ECO_DIR)/$(1)/copy.stamp
 	cp $(ECO_DIR)/$(1)/flow/orfs/results/asap7/c2c_gateway/base/1_2_yosys.v $(ECO_DIR)/$(1)/flow/1_synth.v
 	touch $$@
 
-$(call eco_stamp,$(1),patch): | $(call eco_stamp,$(1),synth) $(call stamp,finish)
+$(call eco_stamp,$(1),patch): | $(call eco_stamp,$(1),synth) $(call stamp,finish) $(call eco_after,$(1))
 	rm -f $(ECO_DIR)/$(1)/flow/stamps/patch.* $(ECO_DIR)/$(1)/flow/stamps/finish.*
 	keep="$$$$(awk '$$$$1 == "keep" {$$$$1 = ""; print}' eco/$(1)/signals.txt)"; \
 	REFERENCE_KEEP="$$$$keep" REFERENCE_FILES="$(RTL_FILES)" REFERENCE_OUT=$(ECO_DIR)/$(1)/reference_base.json \
