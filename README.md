@@ -96,8 +96,8 @@ Each stage of the flow saves its database and is redone only when the
 content of its inputs changes. In run 14, with 12 threads from an empty
 build folder, synthesis took 6 minutes, placement and legalization 19,
 the clock tree 17, global route 35 and detailed route 162, with a peak of
-28.1 GB (record 14); in run 12 the ECO stage's four rounds took about
-200 minutes and the whole sign-off run 52 (`-j 10`). .ci/run passed in a fresh clone of fd9decb with an empty HOME
+28.1 GB, the ECO stage's three rounds about 120 minutes and the whole
+sign-off run 76 (`-j 10`, record 14). .ci/run passed in a fresh clone of fd9decb with an empty HOME
 in 42 minutes (4 passed, 0 failed; its flow step through placement took
 37 of them, with nothing else running).
 
@@ -164,5 +164,8 @@ reason from a report, a review or a failing test.
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI took 42 minutes against the 20-minute aim (fresh clone of fd9decb),
+- CI has not been run from a fresh clone since fd9decb; the Makefile has
+  since gained the revision, view and ECO-round recipes, which CI does not
+  call, and HEAD's pass is unverified. It took 42 minutes against the
+  20-minute aim (fresh clone of fd9decb),
   37 of them in synthesis and placement; 31 at 4522159.
