@@ -248,18 +248,23 @@ model:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-# Every stage to GDS for the base and both revisions, then the project's own
+# Every stage to GDS for the base and both revisions, their views, which
+# the sign-off runs compare with the committed ones, then the project's own
 # checks beside the whole sign-off run of each. Every run goes to its end,
 # and the target fails if any of them fails. The sign-off runs write their
 # figures to runs/signoff.csv.
 SIGNOFF_DIR  ?= build/signoff
 SIGNOFF_JOBS ?= 10
+VIEWS_JOBS   ?= 6
 -include check/check.mk
 -include eco/eco.mk
 -include flow/views.mk
 
 signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_stamp,$(revision),finish))
+	rm -rf $(SIGNOFF_DIR)/checks
 	mkdir -p $(SIGNOFF_DIR)/checks
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views > $(SIGNOFF_DIR)/checks/views.log 2>&1 \
+	  || { echo "FAIL  views, see $(SIGNOFF_DIR)/checks/views.log"; touch $(SIGNOFF_DIR)/checks/views.failed; }
 	{ failed=0; make --no-print-directory own-checks || failed=1; \
 	  for revision in $(ECO_REVISIONS); do \
 	    make --no-print-directory revision-checks FLOW_DIR=$(ECO_DIR)/$$revision/flow CHECK_OUT=build/check/$$revision || failed=1; \
@@ -270,6 +275,7 @@ signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_s
 	  signoff run $$config --out $(SIGNOFF_DIR)/$$name -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; \
 	wait $$checks || { echo "FAIL  own checks, see $(SIGNOFF_DIR)/checks/own_checks.log"; status=1; }; \
+	if [ -e $(SIGNOFF_DIR)/checks/views.failed ]; then status=1; fi; \
 	grep -E '^(PASS|FAIL)  (own checks|checks of)' $(SIGNOFF_DIR)/checks/own_checks.log || true; \
 	exit $$status
 
