@@ -97,9 +97,10 @@ content of its inputs changes. In run 14, with 12 threads from an empty
 build folder, synthesis took 6 minutes, placement and legalization 19,
 the clock tree 17, global route 35 and detailed route 162, with a peak of
 28.1 GB, the ECO stage's three rounds about 120 minutes and the whole
-sign-off run 76 (`-j 10`, record 14). .ci/run passed in a fresh clone of fd9decb with an empty HOME
-in 42 minutes (4 passed, 0 failed; its flow step through placement took
-37 of them, with nothing else running).
+sign-off run 76 (`-j 10`, record 14). CI's own run of .ci/run passed
+at 13942cf in 2,476 seconds (41 minutes); in the last fresh clone run here
+(fd9decb, empty HOME, nothing else running) its flow step through
+placement took 37 of 42 minutes.
 
 ## Documents
 
@@ -155,17 +156,17 @@ reason from a report, a review or a failing test.
   orphan 20 gates and 2 flops, against estimates of 80 and 2, and 40 and
   1). No revision has been built on a routed base, so their routes,
   cells moved, timing and sign-off are open.
-- `make views` is written and was tried on run 14's global-route database
-  with estimated parasitics only; no views are committed, and release 1.0
-  is not done.
+- `make views` ran on run 14's routed, extracted block (commit 7b8c711):
+  the LEF passed its band check, and the SS model built a second time
+  came out equal. No views are committed yet; they come from the run
+  whose base and revisions are signed off, with their [[rebuilt]]
+  entries, and release 1.0 is not done.
 - Margins were thin in run 12: hold +4.9 ps at FF, port skew 45.7 ps
   against 47.2 ps and the worst slew 318.2 ps against 320 ps.
 - The power feed points assume the top's M8 straps at a 21.6 um pitch
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI has not been run from a fresh clone since fd9decb; the Makefile has
-  since gained the revision, view and ECO-round recipes, which CI does not
-  call, and HEAD's pass is unverified. It took 42 minutes against the
-  20-minute aim (fresh clone of fd9decb),
-  37 of them in synthesis and placement; 31 at 4522159.
+- CI takes 41 minutes (CI's run at 13942cf) against the 20-minute aim,
+  most of it in synthesis and placement for the early sign-off run and
+  the floorplan check on the placed database, which are kept.
