@@ -488,7 +488,8 @@ are left to make.
    SPEF                    one extraction, since ASAP7 has one set of
                            extraction rules for both corners
    SDC                     one per mode, func and shift, as read by the flow
-   pin orders              the five files of flow/pins
+   pin orders              the five files of flow/pins, copied into each
+                           view's pins folder
    ======================  ===================================================
 
 The Liberty models leave out what a timing model of this flow leaves out.

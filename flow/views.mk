@@ -13,6 +13,7 @@ VIEW_CORNERS  := SS FF
 VIEW_SUFFIXES := .gds .v .spef $(VIEW_MODES:%=_%.sdc) .lef $(VIEW_CORNERS:%=_%.lib)
 VIEW_INPUTS   := 6_final.odb 6_final.gds 6_final.v 6_final.spef
 VIEW_SCRIPTS  := flow/tcl/views.tcl flow/tcl/corners.tcl flow/tcl/common.tcl flow/settings.tcl
+PIN_ORDERS    := $(wildcard flow/pins/*.txt)
 
 # Committed beside the sources, for the sign-off's rebuilt check
 COMMITTED_SUFFIXES := .lef $(VIEW_CORNERS:%=_%.lib)
@@ -22,7 +23,8 @@ view_files = $(foreach view,$(VIEWS),$(addprefix $(VIEWS_DIR)/$(view)/$(view),$(
 
 .PHONY: views views-commit
 
-views: $(call view_files,$(VIEW_SUFFIXES))
+views: $(call view_files,$(VIEW_SUFFIXES)) \
+       $(foreach view,$(VIEWS),$(addprefix $(VIEWS_DIR)/$(view)/pins/,$(notdir $(PIN_ORDERS))))
 
 views-commit: $(call view_files,$(COMMITTED_SUFFIXES))
 	mkdir -p views
@@ -66,6 +68,10 @@ $(VIEWS_DIR)/$(1)/$(1).v: $(2)/6_final.v
 	$$(call copy_view,$$<,$$@)
 
 $(VIEWS_DIR)/$(1)/$(1).spef: $(2)/6_final.spef
+	$$(call copy_view,$$<,$$@)
+
+# The edge pin orders, the same for the base and each revision
+$(VIEWS_DIR)/$(1)/pins/%.txt: flow/pins/%.txt
 	$$(call copy_view,$$<,$$@)
 
 $(foreach mode,$(VIEW_MODES),

@@ -86,7 +86,7 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `make bench` | lock, design, bench, coverage and mutants |
 | `make eco` | the patched RTL and testbench copies of both ECO revisions in build/eco |
 | `make eco-layout-reserve`, `make eco-layout-orphan` | a revision's synthesis, its patch of the base's final database (flow/eco/apply.tcl with eco/REVISION/patch.tcl), the patch's route, the ECO rounds and the final steps, in build/eco/REVISION/flow |
-| `make views` | GDS, netlist, SPEF, SDC per mode, LEF abstract and Liberty at SS and FF of the base and both revisions, in build/views; `make views-commit` copies the LEF and Liberty files to views/ |
+| `make views` | GDS, netlist, SPEF, SDC per mode, LEF abstract, Liberty at SS and FF and the edge pin orders of the base and both revisions, in build/views; `make views-commit` copies the LEF and Liberty files to views/ |
 | `make correlation` | global-route against extracted setup slack of the worst 1,000 endpoints, by path class |
 | `make clock-gates` | each clock gate's clock against its registers' for the worst enables, after the tree |
 | `make model` | the Murphi models, outside CI (about 9 minutes) |
