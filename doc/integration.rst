@@ -43,10 +43,11 @@ L-credits on each of RXRSP, RXDAT and RXSNP after its RX link enters RUN
 
 Coordinates below are in um in the block's own frame, with the origin at
 the lower left corner of the die and the block in R0. Measured figures
-come from run 12 (commit 4522159) unless another run is named. Run 12 is
-the last run that reached sign-off, and it failed by 6.9 ps of setup at SS
-on one endpoint, so the block is not signed off. No run has yet reached
-the end of the flow with the RTL frozen at b25abf3.
+come from run 14 (commit 91a03b6, record 14) unless another run is
+named. Run 14 took the RTL frozen at b25abf3 through the whole flow and
+sign-off, which it failed only on a stale pending row of its slack check
+(setup +6.0 ps at SS, hold +4.8 ps at FF). The block is not yet signed
+off: no run at the current commit has reached the end of sign-off.
 
 2 Outline and pins
 ==================
@@ -62,8 +63,8 @@ are listed below.
    =========================  ========================  =============================================
    Figure                     Value                     Source
    =========================  ========================  =============================================
-   die                        170.496 x 272.160 um      implementation plan, section 6.1, and run 12
-   die area                   46,402 um2                run 12 sign-off (goal at most 46,500 um2,
+   die                        170.496 x 272.160 um      implementation plan, section 6.1, and run 14
+   die area                   46,402 um2                run 14 sign-off (goal at most 46,500 um2,
                                                         signoff/c2c_gateway.limits.toml)
    aspect                     1.596                     implementation plan, section 6.1
    core margin                2.16 um on every side     flow/settings.tcl
@@ -163,9 +164,9 @@ from flow/settings.tcl.
 The bands are routing obstructions in the block's database and are left
 open in the abstract, which covers the block's own M7 shapes alone. The
 block's own M7 lies in the 3.072 um between neighbouring bands and holds
-its power straps (section 4) and signal wires. The layout check of run 12 (make layout-check) found 37
-bands covering 33.3% of the M7 tracks and none of the block's 4,742
-signal M7 shapes inside them. The block routes on M2 to M7, so M8 and
+its power straps (section 4) and signal wires. The layout check of run 14
+(make layout-check) found 37 bands covering 33.3% of the M7 tracks and
+none of the block's 5,070 signal M7 shapes inside them. The block routes on M2 to M7, so M8 and
 above are free for the top.
 
 The bands start 1.520 um from the west edge and end 1.552 um from the
@@ -244,8 +245,8 @@ of the chip's budget. The figures are listed below.
    Figure                 Value                                       Source
    =====================  ==========================================  ==============================
    limit                  3% per rail                                 signoff/c2c_gateway.limits.toml
-   measured               2.36% (16.5 mV)                             run 12 sign-off
-   block power            120.9 mW                                    run 12 sign-off
+   measured               2.35% (16.5 mV, VSS; VDD 2.35%, 16.4 mV)    run 14 sign-off
+   block power            119.5 mW at TT on the workload test         run 14 sign-off
    macros                 2.5 mW each, 25 mW in all (assumed)         implementation plan, section 7.3
    =====================  ==========================================  ==============================
 
@@ -292,22 +293,25 @@ are listed below.
    =============================  ===================  ==================  ===========================
    Figure                         SS                   FF                  Source
    =============================  ===================  ==================  ===========================
-   port registers, extracted      264.7 to 471.6 ps    not recorded        run 12, make clock-arrival
+   clk_core port registers        262.8 to 479.0 ps,   144.0 to 259.4 ps,  run 14, make clock-arrival
+                                  mean 436.8 ps        mean 230.4 ps       (record 14, section 8)
                                   (limit 500 ps)
-   all clk_core registers, mean   428.3 ps             255.9 ps            run 11, flow's clock report
-   all clk_core registers, range  367.9 to 464.1 ps    217.4 to 276.5 ps   run 11, flow's clock report
-   port skew, clk_core            45.7 ps (limit       not recorded        run 12 sign-off
-                                  47.2 ps)
+   clk_core, mean of all          433.4 ps             260.0 ps            run 14 sign-off
+   registers (SDC reference)
+   clk_apb port registers         61.8 to 146.9 ps,    30.8 to 74.9 ps,    run 14, make clock-arrival
+                                  mean 143.0 ps        mean 71.8 ps
+   clk_apb, mean of all           134.3 ps             77.9 ps             run 14 sign-off
+   registers (SDC reference)
+   port skew, clk_core            45.0 ps (limit       26.6 ps             run 14 sign-off
+                                  47.15 ps)
    =============================  ===================  ==================  ===========================
 
-The check reports the port registers of clk_core and of clk_apb on lines
-of their own, and the run record keeps only this one range, so which
-clock sets its low end is not recorded. Run 12 did not record the mean
-arrival of all registers again, and kept run 11's tree up to its ECO
-stage, which split 52 clock leaves. The FF figures of the port registers
-were printed by the check but not kept in a run record. The port skew is
-the largest distance of a port register from the mean, which sign-off
-holds to 5% of the period.
+The SDC reference is the mean clock arrival of all registers of the
+clock, to which the port budgets are counted (section 5.4). The port skew
+is the largest distance of a port register from that mean, which
+sign-off holds to 5% of the period at SS. These are run 14's figures, the
+last base that went through the whole flow; run 14 is not the signed-off
+base, and the figures of the signed-off base replace them when it is.
 
 5.3 Port budgets
 ----------------
@@ -351,7 +355,7 @@ stands for the edge of the top's balanced clock. The top must therefore
 balance the registers at the far end of every link and mesh path, in the
 link layer and in the crosspoint port, against that mean arrival and not
 against the clk_core pin. The pin is reached about one mean insertion
-delay earlier (428.3 ps at SS and 255.9 ps at FF in run 11). The same
+delay earlier (433.4 ps at SS and 260.0 ps at FF in run 14). The same
 holds for clk_apb and the APB requester. Within the block, the port
 registers stand within the port skew of section 5.2 of the mean.
 
@@ -447,17 +451,17 @@ the reset synchronizers out, rst_core_n and rst_apb_n must be held at 1
 while shifting, as in check/scan_shift_tb.sv. No chain ends on a
 synchronizer's first stage.
 
-Run 12 has 30,909 scan flops in 9 chains, each shifted through on the
+Run 14 has 30,919 scan flops in 9 chains, each shifted through on the
 final block by make scan-shift-sim. The flow gives chains 0 to 7 equal
 shares of the clk_core flops, the last one shorter, and chain 8 every
-clk_apb flop (flow/tcl/stitch.tcl). With run 11's clock report of 30,844
-clk_core registers, chains 0 to 6 hold 3,856 flops, chain 7 holds 3,852
-and chain 8 holds 65. These lengths are derived and not recorded. The
-chain trace (check/scan_chains.py) prints each chain's length and
-whether its output is the complement of its input, which depends on its
-length and on any inverter that repair placed in it. The shift
-simulation (check/scan_shift_tb.sv) compares scan_out with that parity
-taken into account. Test patterns and fault coverage are not part of the
+clk_apb flop (flow/tcl/stitch.tcl). In run 14 chains 0 to 6 hold 3,857
+flops, chain 7 holds 3,853 and chain 8 holds 67 (record 14, section 8),
+and every chain returns its input inverted (parity 1). The chain trace
+(check/scan_chains.py) prints each chain's length and whether its output
+is the complement of its input, which depends on its length and on any
+inverter that repair placed in it. The shift simulation
+(check/scan_shift_tb.sv) compares scan_out with that parity taken into
+account. Test patterns and fault coverage are not part of the
 hand-off.
 
 8 Views

@@ -206,3 +206,44 @@ to its random runs. Power read 119.5 mW. The own checks passed but for
 four-state-sim, whose bench never wrote CTRL.ENABLE and so saw no
 link_rx credit. The pending row and the bench are fixed at commit
 12b16de, which no run has used. runs/signoff.csv holds run 14's figures.
+
+8 Own checks' figures and views
+===============================
+
+The own checks of make signoff read run 14's final block. Their figures,
+from build/check of that run (clock_arrival.log, scan_shift_sim.log,
+layout_check.log)::
+
+   PASS  clk_core SS late   1943 port registers at  262.8 to  479.0 ps, mean  436.8 ps, SDC reference  433.4 ps
+         clk_core FF early  1943 port registers at  144.0 to  259.4 ps, mean  230.4 ps, SDC reference  260.0 ps
+   PASS  clk_apb  SS late     60 port registers at   61.8 to  146.9 ps, mean  143.0 ps, SDC reference  134.3 ps
+         clk_apb  FF early    60 port registers at   30.8 to   74.9 ps, mean   71.8 ps, SDC reference   77.9 ps
+   chain 0 to 6  clk_core  length  3857  parity 1  512 of 512 bits returned
+   chain 7       clk_core  length  3853  parity 1  512 of 512 bits returned
+   chain 8       clk_apb   length    67  parity 1  512 of 512 bits returned
+   PASS  m7_band_wiring     0 of 5070 M7 shapes of 104948 routed nets in the bands
+
+The SDC reference is the mean clock arrival of all registers of the
+clock, to which the port budgets are counted. Sign-off's clocks check
+gave the port skew of clk_core as 45.0 ps at SS against 47.15 ps
+(u_mesh_tx.u_dat.port_data[7], 388.4 ps against the mean of 433.4 ps),
+33.0 ps at TT and 26.6 ps at FF, and the worst clock pin slew at TT as
+55.1 ps against 60 ps (u_ib.beat_side[2994]).
+
+make views was run on run 14's final block at commit 7b8c711 (the
+scripts of run 14's commit for the block itself). The LEF abstract passed
+its band check; the SS and FF timing models were written in sessions of
+their own, and the SS model written a second time was equal to the
+first. As a cross-check of the FF model, link_tx_valid's clock to output
+at the SDC's 10 fF load interpolates to 376.8 ps in it (371.8 ps at
+5.76 fF, 378.6 ps at 11.52 fF). OpenSTA on the same block at FF with the
+func constraints gives 393.8 ps (clock tree to the register 277.8 ps, QN
+63.3 ps into its two loads, an inverter and the output buffer), of which
+20.3 ps is the clock port's delay from its driving cell, which the model
+leaves out: 373.5 ps without it. No view of run 14 was committed, since
+run 14 is not the signed-off base.
+
+Sign-off's drop and power figures of run 14: IR drop 2.35% on VDD
+(16.4 mV at u_ib.g_macro[0].u_sram.u_macro) and 2.35% on VSS (16.5 mV at
+u_tracker.u_copy_a.u_macro), against 3%; power 119.5 mW at TT on the
+workload test (macros 83.8 mW, clock 11.8 mW, leakage 1.5 mW).
