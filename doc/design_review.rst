@@ -65,19 +65,19 @@ flow runs by their record in runs/.
    DR-10  medium    Byte enables and restored headers      Side stores in flops, and an outline    run 01 (31,000 flops against the
                     have no home in the macros, and the    set from the first synthesis.           plan's 17,000, outline 175.1 by
                     outline was too small                                                          280.8 um); doc/plan.rst section 5
-   DR-11  medium    1,440 macro inputs need hold buffers   Pin channels about 15 um wide and the   run 09 (register file clocks on leaf
+   DR-11  medium    1,440 macro inputs need hold buffers   Pin channels about 15 um wide and the   run 14 (register file clocks on leaf
                     in channels that were not sized        macro clocks on the register tree.      buffers of their own; routed with no
-                                                                                                   violation; sign-off hold at FF -2.7 ps
-                                                                                                   on 5 endpoints, some of them register
-                                                                                                   file read addresses, open);
-                                                                                                   channels held by make layout-check
+                                                                                                   violation; sign-off hold at FF
+                                                                                                   +4.8 ps with every endpoint met,
+                                                                                                   record 14); channels of 15.0 um held
+                                                                                                   by make layout-check
    DR-12  medium    Each throughput figure measured        Both figures of one direction are       bench run test=workload (four FIGURE
                     alone passes a one-flit-per-container  measured in one window with both kinds  lines at 1.0000 over one window of
                     design                                 at full rate, and the receive queue     2,400 cycles)
                                                            covers the link credit loop.
    DR-13  medium    An IR check fed along every M7 strap   Sources where the top's M8 straps       sources at 450 crossings in the sign-off
-                    shows little                           cross ours, at the stated pitch.        configuration (234 VSS, 216 VDD); run 09
-                                                                                                   signoff ir: 2.37% (16.6 mV) at 123.1 mW
+                    shows little                           cross ours, at the stated pitch.        configuration (234 VSS, 216 VDD); run 14
+                                                                                                   signoff ir: 2.35% (16.5 mV) at 119.5 mW
    =====  ========  =====================================  ======================================  ==========================================
 
 The Murphi case names refer to doc/protocol_models.rst, where each
