@@ -161,8 +161,10 @@ reason from a report, a review or a failing test.
   came out equal. No views are committed yet; they come from the run
   whose base and revisions are signed off, with their [[rebuilt]]
   entries, and release 1.0 is not done.
-- Margins were thin in run 12: hold +4.9 ps at FF, port skew 45.7 ps
-  against 47.2 ps and the worst slew 318.2 ps against 320 ps.
+- Margins are thin (run 14's sign-off, record 14): hold +4.8 ps at FF
+  (a scan input), port skew 45.0 ps against 47.15 ps at SS, the worst
+  data slew 317.4 ps against 320 ps at SS and the worst clock pin slew
+  55.1 ps against 60 ps at TT.
 - The power feed points assume the top's M8 straps at a 21.6 um pitch
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
