@@ -78,7 +78,7 @@ $(call eco_stamp,$(1),patch): | $(call eco_stamp,$(1),synth) $(call stamp,finish
 	touch $$@
 
 $(call eco_stamp,$(1),finish): | $(call eco_stamp,$(1),patch)
-	$(call eco_route_steps,$(ECO_DIR)/$(1)/flow)
+	$$(call eco_route_steps,$(ECO_DIR)/$(1)/flow)
 	cp $(ECO_DIR)/$(1)/flow/5_3_eco.odb $(ECO_DIR)/$(1)/flow/5_2_route.odb
 	bash flow/eco_rounds.sh $(ECO_DIR)/$(1)/flow $(ECO_ROUNDS) $(NUM_CORES)
 	$(call finish_steps,$(ECO_DIR)/$(1)/flow)
