@@ -30,6 +30,8 @@ there.
    14   91a03b6   detailed      -9.2        -94.4        -9.7      0         0      n/a        n/a
                   route
    14   91a03b6   sign-off      +6.0        0.0          +4.8      0         0      103,320    19,500
+   15   13942cf   detailed      -35.6       -69.2        not run   0         0      n/a        n/a
+                  route
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -65,11 +67,16 @@ threads. Its first row is the routed block, extracted, before the ECO
 stage, and its second the sign-off run on the final block, which failed
 only on its stale slack pending row (record 14).
 
+Run 15 took the same RTL from an empty build folder with the scripts of
+13942cf at 12 threads and was stopped after its detailed route. Its row
+is the routed block, extracted by hand, over the worst 1,198 endpoints at
+global route; hold was not measured (record 15).
+
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
 10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
-14_full_route.rst.
+14_full_route.rst, 15_base_route.rst.
 The picture runs/place.png is
 from run 13 and runs/route.png from run 14. runs/signoff.csv is generated:
 make signoff writes it by ``signoff run --record``, and the committed copy
