@@ -216,13 +216,13 @@ proc flop_state_inverse {key} {
   [[find_flop $key] findITerm QN] getNet
 }
 
-# Every load of a net but the new cell moves to the new cell's output
+# Every load of a net but the kept cells moves to the new cell's output
 proc move_loads {net output keep} {
   if {[$net getBTermCount]} {
     error "[$net getName] drives a port, which this ECO does not move"
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $keep} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $keep} {
       $iterm disconnect
       $iterm connect $output
     }
@@ -233,13 +233,23 @@ proc move_loads {net output keep} {
 
 # Each net that carries the label's signal in the base, or its inverse, is
 # masked with the given net at its root, so that buffer trees below the
-# root follow. A signal S becomes S & mask.
-proc mask_signal {label mask} {
+# root follow. A signal S becomes S & mask, and its inverse !S | !mask,
+# with !mask from the optional inverse net or an inverter. A net that feeds
+# the driver of another net of the same signal keeps that load unmasked,
+# since the other net is masked itself, and two masks in series would
+# only add delay.
+proc mask_signal {label mask {inverse ""}} {
   global matches
   if {![dict exists $matches $label]} {
     error "no net of the base carries $label"
   }
-  set inverse ""
+  set drivers {}
+  foreach match [dict get $matches $label] {
+    set driver [[find_net [lindex $match 1]] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [$driver getInst]
+    }
+  }
   foreach match [dict get $matches $label] {
     lassign $match polarity name
     set net [find_net $name]
@@ -252,7 +262,7 @@ proc mask_signal {label mask} {
       set output [add_gate OR2x2 [list A $net B $inverse]]
     }
     set gate [[lindex [$output getITerms] 0] getInst]
-    move_loads $net $output $gate
+    move_loads $net $output [concat $gate $drivers]
   }
 }
 
@@ -278,9 +288,13 @@ source eco/$revision/patch.tcl
 # Placement beside the logic
 # ----------------------------------------------------------------------------
 
-# Each new cell starts at the middle of the placed pins on its nets, in the
-# order of creation and leaving out nets of more than 40 pins, and is
-# legalized with every other cell locked
+# Each new cell starts at the middle of its nets, each net counted once at
+# the middle of its placed pins, in the order of creation and leaving out
+# nets of more than 40 pins, and is
+# legalized with every other cell locked. A cell placed before the cells
+# that it drives only sees its inputs at first, so the middles are taken
+# again a few times with every new cell placed, which draws a chain of new
+# cells together.
 proc pin_middle {inst} {
   set xs {}
   set ys {}
@@ -289,15 +303,21 @@ proc pin_middle {inst} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
       continue
     }
+    set net_xs {}
+    set net_ys {}
     foreach other [$net getITerms] {
       if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} {
         continue
       }
       lassign [$other getAvgXY] found x y
       if {$found} {
-        lappend xs $x
-        lappend ys $y
+        lappend net_xs $x
+        lappend net_ys $y
       }
+    }
+    if {[llength $net_xs]} {
+      lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / [llength $net_xs]}]
+      lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / [llength $net_ys]}]
     }
   }
   if {![llength $xs]} {
@@ -317,6 +337,11 @@ foreach inst $new_insts {
   lassign [pin_middle $inst] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_insts {
+    $inst setLocation {*}[pin_middle $inst]
+  }
 }
 detailed_placement
 foreach inst $locked {
