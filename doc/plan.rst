@@ -592,9 +592,13 @@ it from signals that have one.
 
 A patch adds gates and flops and moves loads (eco/REVISION/patch.tcl). A
 signal that the revision changes is masked at the root of each net that
-carries it, so the buffer trees below follow. A new gate is placed at the
-middle of the placed pins on its nets and legalized with every other cell
-locked. A new flop takes the clock leaf, scan enable and master of a flop
+carries it, so the buffer trees below follow. A net that feeds the driver
+of another net of the same signal keeps that load unmasked, because two
+masks in series only add delay. A new gate is placed at the middle of its
+nets, each net taken at the middle of its placed pins, and the middles
+are taken again once every new cell is placed, so that a chain of new
+gates is drawn together. The new cells are then legalized with every
+other cell locked. A new flop takes the clock leaf, scan enable and master of a flop
 of the same clock and gating, and goes into that flop's scan chain just
 ahead of it, which adds one inversion to the chain. The wires of every
 changed net are taken off, the global route is updated for them alone,
