@@ -103,3 +103,70 @@ session had less time left than the ECO stage takes (about two hours in
 run 14), and a stopped ECO stage starts again from the routed database.
 The stages up to the detailed route keep their databases and stamps, so
 make signoff resumes at the ECO stage in the same build folder.
+
+4 Reserve revision on run 14's final block
+==========================================
+
+While run 15 routed, make's recipes of the reserve revision were run in a
+scratch clone of commit 7b8c711 on run 14's final block (its stage stamps
+made by hand), to see the revision's route and ECO rounds before run 15
+reaches them. The patch simulated equal to the patched RTL (10 gates, 1
+flop, 23 nets) and routed with 0 violations in 19 minutes, at a router
+peak of 25.7 GB. Its extracted block then missed setup badly::
+
+   eco_before_5_2_route: worst setup slack, SS        -171.0 ps
+   eco_before_5_2_route: total negative setup, SS     -10203.4 over 163 endpoints ps
+   eco_before_5_2_route: worst hold slack, FF         5.0 ps
+
+The worst path runs from u_alloc.retry_wait0[4] through the grant class
+(two AND4 gates) into six of the patch's gates to u_alloc.lf_gt_r1::
+
+   ^ _116544_/Y (AND4x1_ASAP7_75t_SL)              714.1
+   v eco_reserve_cell_6/Y (INVx1_ASAP7_75t_R)      789.8
+   v eco_reserve_cell_8/Y (OR2x2_ASAP7_75t_R)      853.0
+   ^ eco_reserve_cell_12/Y (INVx1_ASAP7_75t_R)     892.8
+   ^ eco_reserve_cell_14/Y (OR2x2_ASAP7_75t_R)     969.1
+   v _116728_/Y (AOI21x1_ASAP7_75t_SL)             993.1
+   v eco_reserve_cell_10/Y (AND2x2_ASAP7_75t_R)   1073.8
+   ...
+   u_alloc.lf_gt_r1$_SDFF_PP1_/D                  1512.9   slack -171.0
+
+In the base the same path has +86.1 ps. The grant has three nets in the
+base that the signature search matched, the grant itself and two
+inverse copies, and one inverse copy feeds the grant's own driver
+(_116728_). Both were masked, so the grant passed two masks in series,
+and the late grant class went through an inverter and an OR gate before
+each. The fixes (commit 4cdd9c9): a mask leaves a load unmasked when it
+drives another net of the same signal, the grant mask takes the class
+and the flag in one NAND gate, and new cells are placed at the middle of
+their nets, each net once, again after every new cell is placed. Judged
+on the patched block with placement estimates (the base reads +12.4 ps
+worst, +92.6 ps on this path):
+
+.. table:: Reserve patch on run 14's final block, placement estimates
+
+   ==============================  ==============  ==============
+   Figure                          patch of        patch of
+                                   7b8c711         4cdd9c9
+   ==============================  ==============  ==============
+   path through the grant (ps)     -181.0          +55.8
+   worst setup, SS (ps)            -181.0          -179.0
+   ==============================  ==============  ==============
+
+The worst path of the new patch is the flag's own data input: the next
+free count's bits arrive at 1,370 ps and the OR5 gate and inverter of
+the compare take 115 ps more, against a capture clock 40 to 60 ps
+earlier than that of the flops that the count feeds. Its next fix is the
+flag flop's clock leaf and a faster compare; it is not yet made. The
+orphan patch, placed by the same rules, reads -9.0 ps on one endpoint
+(the data input of u_csr.irq_enable[6]) with the same estimates, and
+still simulates equal to its patched RTL.
+
+The old patch's first ECO round went on meanwhile: it resized 23 cells
+and judged setup met at +5.2 ps, and its routed, extracted result read
+-41.7 ps on 7 endpoints, with 103 more hold cells. On run 14's base the
+round's hold repair also moved the logic loads of 94 hold buffers off
+their scan inputs (run 14 predates that repair), which is where most of
+those hold cells came from. The trial was stopped there with the working
+session.
+
