@@ -155,8 +155,8 @@ worst, +92.6 ps on this path):
 
 The worst path of the new patch is the flag's own data input: the next
 free count's bits arrive at 1,370 ps and the OR5 gate and inverter of
-the compare take 115 ps more, against a capture clock 40 to 60 ps
-earlier than that of the flops that the count feeds. Its next fix is the
+the compare take 115 ps more, and the flag flop is clocked at 411.8 ps,
+36 ps before the launching register (u_link_rx.request_class, 448.1 ps). Its next fix is the
 flag flop's clock leaf and a faster compare; it is not yet made. The
 orphan patch, placed by the same rules, reads -9.0 ps on one endpoint
 (the data input of u_csr.irq_enable[6]) with the same estimates, and
