@@ -9,7 +9,7 @@ ASAP7 at 1.06 GHz with ten fakeregfile_128x64 macros.
 
 ![Routed layout](runs/route.png)
 
-The routed layout above (run 12, drawn by `make finish`) shows the inbound
+The routed layout above (run 14, drawn by `make finish`) shows the inbound
 buffer macros along the north edge, the tracker pair at the centre and the
 outbound buffer macros along the south edge, each pair facing a shared pin
 channel; runs/place.png is the placed layout of run 13 (RTL of 95a3ab2).
@@ -26,34 +26,38 @@ SS and hold +4.8 ps at FF, and failed the last one because nothing failed
 under its pending row, which it asked to be removed. The row is gone from
 signoff/pending at commit 12b16de. The project's own checks failed
 four-state-sim, whose bench predated CTRL.ENABLE and saw no link credit;
-its bench now sets ENABLE and passes (12b16de). No run at the current
-commit has been made, and neither revision has a routed layout. The
-figures below are from run 14 at commit 91a03b6 where they name it, and
-from run 12 at commit 4522159 otherwise.
+its bench now sets ENABLE and passes (12b16de). Run 15 (record 15), the
+same command at commit 13942cf from an empty build folder, was stopped
+after its detailed route (0 violations, router peak 27.4 GB) for want of
+session time and resumes at its ECO stage. The reserve revision, tried on
+run 14's final block, missed setup by 171 ps after its route; its patch
+is improved (commit 4cdd9c9) but not yet closed, and neither revision
+has a signed-off layout. The figures below are from run 14 at commit
+91a03b6 where they name it, and from run 12 at commit 4522159 otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: +6.0 ps at SS; slack failed only on its stale pending row | run 14 |
 | Hold at SS and FF | 10 ps uncertainty | sign-off: +4.8 ps at FF; +14.6 ps at SS in the flow report | run 14 |
 | clk_apb | 100 MHz, 300 ps uncertainty | met in both modes at every corner (sign-off slack) | run 12 |
-| Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 45.7 ps at SS (limit 47.2) | run 12 |
+| Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 45.0 ps at SS (limit 47.15) | run 14 |
 | Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | port registers 262.8 to 479.0 ps at SS with the extracted SPEF (`make clock-arrival`) | run 14 |
 | Modes | func and shift | both timed by the whole sign-off run | run 12 |
 | Full scan and clock gating | all flops in chains, ICG gates | 30,919 scan flops in 9 chains, each shifted through by `make scan-shift-sim` on the final block; 507 clock gates | run 14 |
 | Outline | 1.6 times as tall as wide; die area at most 46,500 um2 (goal) | 170.496 x 272.160 um (1.596), 46,402 um2 | floorplan, runs 12 and 13 |
 | Starting utilization | 45% | 44.9% at floorplan, 50.4% final | run 12 |
-| Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | signals on M2 to M7; 37 bands, 33.3% of M7 tracks, none of 4,742 signal M7 shapes in them | `make layout-check`, run 12 |
+| Layers | M1 to M7, a third of M7 reserved, pins on M4 to M6 | signals on M2 to M7; 37 bands, 33.3% of M7 tracks, none of 5,070 signal M7 shapes in them | `make layout-check`, run 14 |
 | SLVT share | at most 25% of cells | 4.9% | `make layout-check`, run 14 |
 | Routing, DRC, LVS | no violation | router 0; sign-off routing, drc and lvs pass | run 14 |
-| Slew, capacitance, fanout | Liberty limits | every pin within its limits; worst slew 318.2 ps at SS against 320 | run 12 |
-| Static IR drop | at most 3% per rail | 2.36% (16.5 mV) from the top's M8 strap crossings, at 120.9 mW | run 12 |
+| Slew, capacitance, fanout | Liberty limits | every pin within its limits; worst slew 317.4 ps at SS against 320 | run 14 |
+| Static IR drop | at most 3% per rail | 2.35% (16.5 mV) from the top's M8 strap crossings, at 119.5 mW | run 14 |
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | bench, run 12 |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 12 |
 | Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,454 placed cells at INGRESS_DEPTH 6, 1.005 times the plan; 103,320 final with the tree and 7,195 hold cells | `make placed-cells`, run 14 |
 | Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 on run 14's final netlist | `make bench`, run 14 |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points (bits of u_mesh_tx.u_req.port_data) resting on its random runs | run 14 |
 | Four-state reset | no control output unknown after either reset | failed in run 14 because its bench never set CTRL.ENABLE and saw no link credit; with ENABLE set, 17 control outputs known in 3 runs on the RTL (12b16de) | `make four-state-sim` |
-| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database: reserve 10 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1), equiv passes on both; not yet on a routed base | eco/, flow/eco, run 14 |
+| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database (equiv passes on both) and final block: reserve 11 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1); reserve routed on run 14's final block at -171 ps, patch improved but not closed | eco/, flow/eco, records 14 and 15 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
@@ -132,16 +136,19 @@ reason from a report, a review or a failing test.
 ## Open items
 
 - Sign-off: run 14 ended in SIGNOFF FAIL on its stale slack pending row
-  alone, now removed; no run has yet gone through make signoff with the
-  base and both revisions at the current commit. Run 14's make signoff
-  took 446 minutes for the base alone, so the whole run will span more
-  than one working session, resuming from its saved stages.
+  alone, now removed. Run 15 (commit 13942cf) routed the base with 0
+  violations and stopped before its ECO stage (record 15); its routed
+  block read -35.6 ps on 5 endpoints, outputs of link_tx_data first. No
+  run has yet gone through make signoff with the base and both revisions.
+  The whole run spans more than one working session, resuming from its
+  saved stages.
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
   146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
   shares between logic and the next flop's scan input, and the logic
   missed setup by 29.2 ps. The hold repair now pads scan inputs apart
   from the logic (commit 73be31b; by hand on that result, -29.2 to
-  +6.0 ps, record 14, section 4), which no run has used yet.
+  +6.0 ps, record 14, section 4). Run 15 uses it from the tree on; the
+  tree stage moved the logic loads of 88 hold buffers (record 15).
 - Correlation (record 14): extracted slack is 5.6 ps better than the
   global-route estimate on average and 7.5 ps or more worse on a tenth of
   the worst endpoints; the pre-route margin stays at 5 ps and the tail is
@@ -150,12 +157,15 @@ reason from a report, a review or a failing test.
   routes at 26.0 and 25.5 GB by the router's count, with no swap. The
   revisions' routes are not yet measured. The M1 to M2 rail vias are
   unchanged.
-- ECO revisions: the patches are scripts (flow/eco, eco/REVISION), tried
-  on run 14's global-route database, where both simulated equal to their
-  patched RTL and passed sign-off's equiv (reserve 10 gates and 1 flop,
-  orphan 20 gates and 2 flops, against estimates of 80 and 2, and 40 and
-  1). No revision has been built on a routed base, so their routes,
-  cells moved, timing and sign-off are open.
+- ECO revisions: the patches are scripts (flow/eco, eco/REVISION). On
+  run 14's final block the reserve patch simulated equal to its patched
+  RTL, routed clean (router peak 25.7 GB) and missed setup by 171 ps,
+  through two grant masks in series. With the mask and placement fixes
+  of 4cdd9c9 that path reads +55.8 ps on placement estimates, but the
+  new flag flop's data input reads -179 ps (the next free count arrives
+  late and the flag flop is clocked early); that fix is not made. The
+  orphan patch reads -9.0 ps on the same estimates. Neither revision has
+  gone through its ECO rounds and sign-off.
 - `make views` ran on run 14's routed, extracted block (commit 7b8c711):
   the LEF passed its band check, and the SS model built a second time
   came out equal. No views are committed yet; they come from the run
