@@ -57,7 +57,7 @@ has a signed-off layout. The figures below are from run 14 at commit
 | Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 on run 14's final netlist | `make bench`, run 14 |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points (bits of u_mesh_tx.u_req.port_data) resting on its random runs | run 14 |
 | Four-state reset | no control output unknown after either reset | failed in run 14 because its bench never set CTRL.ENABLE and saw no link credit; with ENABLE set, 17 control outputs known in 3 runs on the RTL (12b16de) | `make four-state-sim` |
-| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database (equiv passes on both) and final block: reserve 11 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1); reserve routed on run 14's final block at -171 ps, patch improved but not closed | eco/, flow/eco, records 14 and 15 |
+| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database (equiv passes on both) and final block: reserve 10 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1); reserve routed on run 14's final block at -171 ps, patch improved but not closed | eco/, flow/eco, records 14 and 15 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
