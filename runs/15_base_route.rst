@@ -156,8 +156,14 @@ worst, +92.6 ps on this path):
 The worst path of the new patch is the flag's own data input: the next
 free count's bits arrive at 1,370 ps and the OR5 gate and inverter of
 the compare take 115 ps more, and the flag flop is clocked at 411.8 ps,
-36 ps before the launching register (u_link_rx.request_class, 448.1 ps). Its next fix is the
-flag flop's clock leaf and a faster compare; it is not yet made. The
+36 ps before the launching register (u_link_rx.request_class, 448.1 ps).
+The late input is accept, which the next count passes through its mux
+before the compare. The flag's next value can instead be taken from
+free_base and accept, so that accept meets it in one AO22 gate: below
+16 without an accept when free_base[8:4] is 0, and with one when
+free_base[8:0] lies in 1 to 16. Reset, which the next count brings in
+today (it loads 256), then needs a term of its own. That change and a
+later clock leaf for the flag are not yet made. The
 orphan patch, placed by the same rules, reads -9.0 ps on one endpoint
 (the data input of u_csr.irq_enable[6]) with the same estimates, and
 still simulates equal to its patched RTL.
