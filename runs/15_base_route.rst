@@ -157,13 +157,16 @@ The worst path of the new patch is the flag's own data input: the next
 free count's bits arrive at 1,370 ps and the OR5 gate and inverter of
 the compare take 115 ps more, and the flag flop is clocked at 411.8 ps,
 36 ps before the launching register (u_link_rx.request_class, 448.1 ps).
-The late input is accept, which the next count passes through its mux
-before the compare. The flag's next value can instead be taken from
-free_base and accept, so that accept meets it in one AO22 gate: below
-16 without an accept when free_base[8:4] is 0, and with one when
-free_base[8:0] lies in 1 to 16. Reset, which the next count brings in
-today (it loads 256), then needs a term of its own. That change and a
-later clock leaf for the flag are not yet made. The
+The late inputs are the release count, which reaches free_base, and
+accept, which selects the next count from it. A trial that took the compare from
+free_base ahead of the accept mux (one AO22 gate after accept) simulated
+equal but read -388.4 ps, because free_base itself arrives at about
+1,370 ps, and was withdrawn. What remains is either a later clock leaf
+for the flag flop with a faster compare than the OR5 gate (about
+120 ps by the figures above, short of 179 ps), or a flag registered from
+the free count register itself, which arrives early but lags the count
+by one cycle and so changes the revision's specified outcome at 15, 16
+and 17 free entries. Neither is made yet. The
 orphan patch, placed by the same rules, reads -9.0 ps on one endpoint
 (the data input of u_csr.irq_enable[6]) with the same estimates, and
 still simulates equal to its patched RTL.
