@@ -31,7 +31,10 @@ resident memory sampled in it.
                                              27.4 GB
    ================  ==========  ==========  ======================================
 
-The stages up to the tree gave the same slack as run 14's. The tree
+The placed report (make report, run afterwards on the same build folder,
+which drew runs/place.png) gives 90,454 standard cells, 45.9% utilization,
+5.3% SLVT and +18.0 ps of setup at SS on placement estimates. The stages
+up to the tree gave the same slack as run 14's. The tree
 stage's hold repair moved the logic loads of 88 hold buffers off their
 scan inputs' padding and ended with 6,392 hold cells (run 14: 6,281),
 4 of them on paths with less than 30 ps of setup slack. Global route

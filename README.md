@@ -12,7 +12,7 @@ ASAP7 at 1.06 GHz with ten fakeregfile_128x64 macros.
 The routed layout above (run 14, drawn by `make finish`) shows the inbound
 buffer macros along the north edge, the tracker pair at the centre and the
 outbound buffer macros along the south edge, each pair facing a shared pin
-channel; runs/place.png is the placed layout of run 13 (RTL of 95a3ab2).
+channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn by `make report`.
 
 ## Status
 
