@@ -102,9 +102,9 @@ build folder, synthesis took 6 minutes, placement and legalization 19,
 the clock tree 17, global route 35 and detailed route 162, with a peak of
 28.1 GB, the ECO stage's three rounds about 120 minutes and the whole
 sign-off run 76 (`-j 10`, record 14). CI's own run of .ci/run passed
-at 13942cf in 2,476 seconds (41 minutes); in the last fresh clone run here
-(fd9decb, empty HOME, nothing else running) its flow step through
-placement took 37 of 42 minutes.
+at 13942cf in 2,476 seconds (41 minutes), and .ci/run passed in a fresh
+clone of 8de7750 with an empty HOME in 2,049 seconds (34 minutes, 4
+passed, 0 failed, nothing else running).
 
 ## Documents
 
@@ -179,6 +179,7 @@ reason from a report, a review or a failing test.
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI takes 41 minutes (CI's run at 13942cf) against the 20-minute aim,
-  most of it in synthesis and placement for the early sign-off run and
-  the floorplan check on the placed database, which are kept.
+- CI takes 34 to 41 minutes (fresh clone of 8de7750; CI's run at
+  13942cf) against the 20-minute aim, most of it in synthesis and
+  placement for the early sign-off run and the floorplan check on the
+  placed database, which are kept.
