@@ -98,14 +98,43 @@ one corner at a time, +29.1 ps (record 14). The ECO stage is therefore
 about 20 ps stricter than sign-off on these outputs, which costs repair
 but no miss.
 
-3 Stopped after the detailed route
-==================================
+3 ECO stage and final steps
+===========================
 
-The run was stopped by hand as its ECO stage began, because the working
-session had less time left than the ECO stage takes (about two hours in
-run 14), and a stopped ECO stage starts again from the routed database.
-The stages up to the detailed route keep their databases and stamps, so
-make signoff resumes at the ECO stage in the same build folder.
+The run was first stopped by hand as its ECO stage began, because the
+working session had less time left than the ECO stage takes. In the next
+session make finish NUM_CORES=12, in the same build folder at commit
+00e5f52 (no base-keyed file changed since 13942cf, so the stamps up to
+the detailed route stood), ran the ECO stage and the final steps from
+the saved routed database: 3 h 15 min in all, largest process 26.6 GB
+(time -v), no swap.
+
+==================================  ===========  ===========  ==============
+Round                               Setup, SS    Hold, FF     Other misses
+==================================  ===========  ===========  ==============
+before the first round (extracted)  -35.6 ps     -9.2 ps      162 slew, cap
+                                    (5 ends)     (21 ends)    or fanout; 19
+                                                              clock leaves
+                                                              over 60 ps
+after round 1 (1,392 nets routed)   -14.3 ps     -10.2 ps     1 clock leaf
+                                    (1 end)      (2 ends)
+after round 2 (40 nets routed)      +2.3 ps      +2.5 ps      none
+==================================  ===========  ===========  ==============
+
+Each round's route ended with 0 violations and 0 antenna violations
+(the DRT-1231 retries took the wires off 3 to 5 nets in round 1 and 1 to
+2 in round 2). Hold cells on paths under 30 ps of setup slack: 4 of
+7,196 before, 3 of 7,312 at the end. The memory sampler's peaks: ECO
+routes 25.3 GB, extraction 0.6 GB, finish 2.5 GB, final reports 2.7 GB.
+The final reports read setup +2.3 ps at SS and hold +2.5 ps at FF and
++9.7 ps at SS in functional mode; shift mode +4,410 ps setup, hold
++6.3 ps at FF.
+
+A sign-off run of the base (signoff run signoff/c2c_gateway.toml -j 10
+--record, by hand on this build folder, not yet through make signoff)
+was started after the final steps. At the time of this record 20 check
+groups had passed, slack (36 of 36), electrical, DRC, LVS, IR, power and
+gatesim among them, and the run had not ended.
 
 4 Reserve revision on run 14's final block
 ==========================================
@@ -182,3 +211,13 @@ their scan inputs (run 14 predates that repair), which is where most of
 those hold cells came from. The trial was stopped there with the working
 session.
 
+
+A third way was started for the flag's data input: the next value's
+compare built from the free count register's outputs, the release count
+and accept, with every compare made on the register alone, the release
+count selecting among them and accept meeting the result in one AO22
+gate. It needs the release count as a net of the base, and the search by
+simulated function found none for its three bits (synthesis merged the
+count into the free count's adder), so the patch stopped at that search
+and was not committed. The four per-source release terms of the
+completion unit are the next candidates for the search.

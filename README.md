@@ -29,7 +29,11 @@ four-state-sim, whose bench predated CTRL.ENABLE and saw no link credit;
 its bench now sets ENABLE and passes (12b16de). Run 15 (record 15), the
 same command at commit 13942cf from an empty build folder, was stopped
 after its detailed route (0 violations, router peak 27.4 GB) for want of
-session time and resumes at its ECO stage. The reserve revision, tried on
+session time; make finish then ran its ECO stage and final steps in the
+same build folder (two rounds, final +2.3 ps setup at SS and +2.5 ps hold
+at FF, ECO routes 25.3 GB), and a base sign-off run by hand on that block
+had passed 20 check groups, slack among them, and not yet ended when this
+was written (record 15, section 3). The reserve revision, tried on
 run 14's final block, missed setup by 171 ps after its route; its patch
 is improved (commit 4cdd9c9) but not yet closed, and neither revision
 has a signed-off layout. The figures below are from run 14 at commit
@@ -137,8 +141,10 @@ reason from a report, a review or a failing test.
 
 - Sign-off: run 14 ended in SIGNOFF FAIL on its stale slack pending row
   alone, now removed. Run 15 (commit 13942cf) routed the base with 0
-  violations and stopped before its ECO stage (record 15); its routed
-  block read -35.6 ps on 5 endpoints, outputs of link_tx_data first. No
+  violations; its routed block read -35.6 ps on 5 endpoints, outputs of
+  link_tx_data first, and its ECO stage (make finish, resumed) closed
+  them in two rounds to +2.3 ps setup and +2.5 ps hold (record 15).
+  The base's sign-off verdict on that block is not yet recorded. No
   run has yet gone through make signoff with the base and both revisions.
   The whole run spans more than one working session, resuming from its
   saved stages.
