@@ -130,6 +130,24 @@ The final reports read setup +2.3 ps at SS and hold +2.5 ps at FF and
 +9.7 ps at SS in functional mode; shift mode +4,410 ps setup, hold
 +6.3 ps at FF.
 
+The final functional report's worst clk_core paths (build folder's
+reports/final_func_setup_paths.txt and final_func_hold_paths.txt, in ps)::
+
+  setup, SS
+  u_ob.fetch_check_entry[1]/QN  -> u_ob.out_receipt_pending/D          2.33
+  u_ob.head[36]/QN              -> u_ob.out_header[32]/D               6.42
+  u_link_rx.rsp_flit[9]/QN      -> u_snp_path.txrsp_flit[6]/D          6.77
+  u_tracker.alloc_q_word_b[26]  -> u_completion.parts[67][4]/D         6.83
+  u_link_tx.link_tx_data[244]   -> link_tx_data[244] (output)          7.10
+  hold, FF
+  u_mesh_tx.u_req.port_data[39] -> u_resend.g_slot[0].flit_value[39]   2.51
+  u_rsp_restore.stage_flit[57]  -> u_queue.g_entry[0].entry_data[57]   5.01
+  u_link_rx.input_data[496]     -> u_queue.g_entry[2].entry_data[379]  5.12
+  mesh_rxdat_flit[284] (input)  -> u_mesh_rx.u_dat.input_data[284]     5.14
+  u_mesh_tx.u_dat.port_data[324]-> u_ib.next_select[23]/SI             5.19
+
+runs/route.png is run 15's final block (drawn by make finish).
+
 A sign-off run of the base (signoff run signoff/c2c_gateway.toml -j 10
 --record, by hand on this build folder, not yet through make signoff)
 was started after the final steps. At the time of this record 20 check

@@ -78,6 +78,6 @@ Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
 14_full_route.rst, 15_base_route.rst.
 The picture runs/place.png is
-from run 15 and runs/route.png from run 14. runs/signoff.csv is generated:
+from run 15 and runs/route.png from run 15 after its ECO stage. runs/signoff.csv is generated:
 make signoff writes it by ``signoff run --record``, and the committed copy
 holds run 14's sign-off figures.

@@ -9,7 +9,7 @@ ASAP7 at 1.06 GHz with ten fakeregfile_128x64 macros.
 
 ![Routed layout](runs/route.png)
 
-The routed layout above (run 14, drawn by `make finish`) shows the inbound
+The routed layout above (run 15 after its ECO stage, commit 00e5f52, drawn by `make finish`) shows the inbound
 buffer macros along the north edge, the tracker pair at the centre and the
 outbound buffer macros along the south edge, each pair facing a shared pin
 channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn by `make report`.
