@@ -187,7 +187,7 @@ from u_ib.in_use[11]), u_ob.out_header[32] (+7.9 ps, from u_ob.head[36])
 and link_tx_data[234] (+8.3 ps). The worst hold endpoints at FF are
 u_mesh_rx.u_snp.u_queue.g_entry[2].entry_data[72] (+5.1 ps) and the scan
 inputs of u_ob.g_side[114].side_value[46] and u_ib.next_select[23]
-(+5.1 and +5.2 ps). runs/route.png is run 14's final block.
+(+5.1 and +5.2 ps). runs/route.png was run 14's final block until run 15's replaced it.
 
 7 Verdict
 =========
