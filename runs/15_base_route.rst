@@ -149,10 +149,14 @@ reports/final_func_setup_paths.txt and final_func_hold_paths.txt, in ps)::
 runs/route.png is run 15's final block (drawn by make finish).
 
 A sign-off run of the base (signoff run signoff/c2c_gateway.toml -j 10
---record, by hand on this build folder, not yet through make signoff)
-was started after the final steps. At the time of this record 20 check
-groups had passed, slack (36 of 36), electrical, DRC, LVS, IR, power and
-gatesim among them, and the run had not ended.
+--record, by hand on this build folder, not through make signoff) was
+started after the final steps and ended in **SIGNOFF PASS**: 28 checks
+passed, with frozen, antenna, rebuilt, levels, faults and record not
+applicable; 64 minutes, largest process 17.3 GB. Setup +2.3 ps at SS and
+hold +2.2 ps at FF (runs/signoff.csv, written by that run's --record);
+power 119.5 mW; rtl passed with 26 of 95,531 points on its random runs,
+as in run 14. This verdict is the base's alone and was not made by one
+make signoff at one commit, which the release still needs.
 
 4 Reserve revision on run 14's final block
 ==========================================

@@ -80,4 +80,4 @@ Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 The picture runs/place.png is
 from run 15 and runs/route.png from run 15 after its ECO stage. runs/signoff.csv is generated:
 make signoff writes it by ``signoff run --record``, and the committed copy
-holds run 14's sign-off figures.
+holds the sign-off figures of run 15's base (signoff run --record by hand).

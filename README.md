@@ -16,7 +16,15 @@ channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn b
 
 ## Status
 
-The block is **not signed off**. Run 14 (record 14) took the RTL frozen
+The base block's run-15 layout reached **SIGNOFF PASS** (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable) in a
+`signoff run signoff/c2c_gateway.toml -j 10 --record` started by hand on
+run 15's final block (RTL of b25abf3, flow of 13942cf, ECO stage and final
+steps resumed at 00e5f52): setup +2.3 ps at SS, hold +2.2 ps at FF, 64
+minutes, 17.3 GB (record 15, section 3). That is not yet the one
+`make signoff` from an empty build folder at one commit, and neither
+revision has a signed-off layout, so the release is **not signed off**.
+Before it, run 14 (record 14) took the RTL frozen
 at b25abf3 through `make signoff NUM_CORES=12` at commit 91a03b6 from an
 empty build folder, with no swap file, in 446 minutes. Its detailed route
 ended at 0 violations with a peak of 28.1 GB, its ECO stage met timing in
@@ -31,9 +39,8 @@ same command at commit 13942cf from an empty build folder, was stopped
 after its detailed route (0 violations, router peak 27.4 GB) for want of
 session time; make finish then ran its ECO stage and final steps in the
 same build folder (two rounds, final +2.3 ps setup at SS and +2.5 ps hold
-at FF, ECO routes 25.3 GB), and a base sign-off run by hand on that block
-had passed 20 check groups, slack among them, and not yet ended when this
-was written (record 15, section 3). The reserve revision, tried on
+at FF, ECO routes 25.3 GB), and the base sign-off run by hand on that
+block ended in SIGNOFF PASS (record 15, section 3). The reserve revision, tried on
 run 14's final block, missed setup by 171 ps after its route; its patch
 is improved (commit 4cdd9c9) but not yet closed, and neither revision
 has a signed-off layout. The figures below are from run 14 at commit
@@ -41,8 +48,8 @@ has a signed-off layout. The figures below are from run 14 at commit
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: +6.0 ps at SS; slack failed only on its stale pending row | run 14 |
-| Hold at SS and FF | 10 ps uncertainty | sign-off: +4.8 ps at FF; +14.6 ps at SS in the flow report | run 14 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty | sign-off: +2.3 ps at SS, SIGNOFF PASS (run 14: +6.0 ps) | run 15 |
+| Hold at SS and FF | 10 ps uncertainty | sign-off: +2.2 ps at FF; +9.7 ps at SS in the flow report (run 14: +4.8 ps at FF) | run 15 |
 | clk_apb | 100 MHz, 300 ps uncertainty | met in both modes at every corner (sign-off slack) | run 12 |
 | Port budgets | link 470 ps, mesh 380 ps, APB 5 ns | sign-off sdc, constrained and exceptions pass; port skew 45.0 ps at SS (limit 47.15) | run 14 |
 | Clock tree | insertion at the port registers at most 500 ps at SS (plan, section 2.3); clock pin slew at TT at most 60 ps (sign-off) | port registers 262.8 to 479.0 ps at SS with the extracted SPEF (`make clock-arrival`) | run 14 |
@@ -144,7 +151,9 @@ reason from a report, a review or a failing test.
   violations; its routed block read -35.6 ps on 5 endpoints, outputs of
   link_tx_data first, and its ECO stage (make finish, resumed) closed
   them in two rounds to +2.3 ps setup and +2.5 ps hold (record 15).
-  The base's sign-off verdict on that block is not yet recorded. No
+  A sign-off run by hand on that block ended in SIGNOFF PASS (setup
+  +2.3 ps at SS, hold +2.2 ps at FF); it still has to come from one
+  make signoff at one commit, with both revisions. No
   run has yet gone through make signoff with the base and both revisions.
   The whole run spans more than one working session, resuming from its
   saved stages.
