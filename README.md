@@ -115,7 +115,8 @@ the clock tree 17, global route 35 and detailed route 162, with a peak of
 sign-off run 76 (`-j 10`, record 14). CI's own run of .ci/run passed
 at 13942cf in 2,476 seconds (41 minutes), and .ci/run passed in a fresh
 clone of 8de7750 with an empty HOME in 2,049 seconds (34 minutes, 4
-passed, 0 failed, nothing else running).
+passed, 0 failed, nothing else running), and again in a fresh clone of
+42ea215 in 1,990 seconds (33 minutes, 4 passed, 0 failed).
 
 ## Documents
 
@@ -194,7 +195,7 @@ reason from a report, a review or a failing test.
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI takes 34 to 41 minutes (fresh clone of 8de7750; CI's run at
+- CI takes 33 to 41 minutes (fresh clones of 8de7750 and 42ea215; CI's run at
   13942cf) against the 20-minute aim, most of it in synthesis and
   placement for the early sign-off run and the floorplan check on the
   placed database, which are kept.
