@@ -35,13 +35,15 @@ diff -ruN a/rtl/c2c_alloc.sv b/rtl/c2c_alloc.sv
      end else begin
        free_entries <= accept ? free_less : free_base[8:0];
        free_lines   <= write_taken ? lines_less : lines_base[5:0];
-@@ -338,6 +340,9 @@
+@@ -338,6 +340,11 @@
        // F >= 1 and LF >= 1
        f_ge1  <= accept ? (free_base > 10'd1) : (free_base != '0);
        lf_ge1 <= write_taken ? (lines_base > 7'd1) : (lines_base != '0);
 +
-+      // Reserve of 16 entries for write-backs and evictions
-+      f_lt16 <= (accept ? free_less : free_base[8:0]) < 9'd16;
++      // Reserve of 16 entries for write-backs and evictions: the next
++      // free count F + R - accept below 16, taken as F + R below 16 +
++      // accept, so that accept comes last
++      f_lt16 <= free_base < (accept ? 10'd17 : 10'd16);
      end
    end
  

@@ -2,7 +2,11 @@
 # signals.txt       Reference signals that the reserve ECO connects to
 # ============================================================================
 
-keep             c2c_alloc*/w:*
+keep             c2c_alloc*/w:* c2c_completion*/w:freed c2c_completion*/w:first_q c2c_csr*/w:access_address
+
+# Register addresses of CTRL to RETRY_WAIT1 and of the node map, whose
+# write strobes would otherwise be taken for the reset
+bias             u_csr.access_address  0x000:0x014:4 0x100:0x1FC:4
 
 # Label          Reference  Expression
 grant            base       u_alloc.grant
@@ -11,3 +15,9 @@ ok_allow_retry   base       u_alloc.ok_allow_retry
 want_accept      base       u_alloc.want_accept
 allow_retry      base       u_alloc.allow_retry
 request_class    base       u_alloc.request_class
+accept           base       u_alloc.accept
+freed_0          base       u_tracker.u_completion.freed[0]
+freed_1          base       u_tracker.u_completion.freed[1]
+freed_2          base       u_tracker.u_completion.freed[2]
+freed_3          base       u_tracker.u_completion.freed[3]
+reset            base       u_alloc.rst

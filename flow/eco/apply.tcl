@@ -216,6 +216,77 @@ proc flop_state_inverse {key} {
   [[find_flop $key] findITerm QN] getNet
 }
 
+# The root of a label's signal whose driver reads a base flop's QN, either
+# directly or through buffers. A signal such as the reset has other
+# roots that match it in simulation (a clock gate's enable that holds
+# under reset, say), which this tells apart.
+proc signal_root_reading {label key} {
+  global matches
+  set state [flop_state_inverse $key]
+  foreach match [dict get $matches $label] {
+    lassign $match polarity name
+    if {$polarity ne "+"} {
+      continue
+    }
+    set net [find_net $name]
+    set inputs [[[$net getFirstOutput] getInst] getITerms]
+    for {set level 0} {$level < 4} {incr level} {
+      set next {}
+      foreach iterm $inputs {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[$iterm getNet] eq $state} {
+          return $net
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          lappend next {*}[[$driver getInst] getITerms]
+        }
+      }
+      set inputs $next
+    }
+  }
+  error "no root of $label reads $key"
+}
+
+# The net of a root's buffer and inverter tree nearest a base cell, in the
+# given polarity against the root
+proc tree_net_near {root polarity inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set queue [list [list $root +]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net sign
+    if {$sign eq $polarity} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match BUF* $cell]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $sign]
+      } elseif {[string match INV* $cell]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$sign eq "+" ? "-" : "+"}]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no net of [$root getName]'s tree has polarity $polarity"
+  }
+  touch $best
+  return $best
+}
+
 # Every load of a net but the kept cells moves to the new cell's output
 proc move_loads {net output keep} {
   if {[$net getBTermCount]} {
@@ -264,6 +335,41 @@ proc mask_signal {label mask {inverse ""}} {
     set gate [[lindex [$output getITerms] 0] getInst]
     move_loads $net $output [concat $gate $drivers]
   }
+}
+
+# The input of a signal's root gate that carries a base flop's QN,
+# directly or through buffers
+proc root_input_from {label key} {
+  global matches
+  set state [flop_state_inverse $key]
+  foreach match [dict get $matches $label] {
+    lassign $match polarity name
+    foreach iterm [[[[find_net $name] getFirstOutput] getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set level 0} {$level < 4 && $net ne $state} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net eq $state} {
+        return $iterm
+      }
+    }
+  }
+  error "no root gate of $label reads $key"
+}
+
+# An input pin of a base gate taken from a new net
+proc reconnect {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
 }
 
 # The D input of a base flop gains a term: D becomes D | term
