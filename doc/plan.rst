@@ -555,6 +555,34 @@ The BE field of ob's outgoing read data is driven as a constant all ones
 in the RTL (specification, section 7.5), so no register stands for it and
 the rtl check proves every point.
 
+The rtl check still leaves 26 registers to its random runs (run 14 and
+run 15). Each is a flop without reset that only ever loads 0, so the
+check finds it constant from a start at 0 but cannot prove that start.
+Their clock gates stay closed during reset, so they keep their power-up
+value until their first load. The table lists them as found in run 16's
+synthesized netlist by a constant search that reproduced the check's
+result on three synthesized extracts of the block (20, 4 and 24 points).
+The list is compared with points.txt of the next full sign-off run.
+
+.. table:: Registers that rest on the rtl check's random runs
+
+   ==========================================  ======  ===================================
+   Register                                    Bits    Why it only loads 0
+   ==========================================  ======  ===================================
+   u_mesh_tx.u_req.port_data                   29:26   TxnID bits above the 8-bit tracker
+                                                       index
+   u_resend.g_slot[0..3].flit_value            29:26   copies of the TXREQ output register
+   u_rsp_restore.check_flit                    34:33   opcode bits 4:3, 0 for RetryAck and
+                                                       PCrdGrant, which alone load it
+   u_rsp_restore.u_queue.g_entry[0..2]         34      opcode bit 4, 0 for every response
+   .entry_data                                         sent to the link
+   u_rsp_restore.u_queue.pop_data              34      as above
+   ==========================================  ======  ===================================
+
+Making these bits constants in the RTL, as was done for BE, would let
+the check prove them. That change would need a new base, so it is not
+made after the freeze.
+
 
 11 Functional ECOs
 ==================
@@ -583,6 +611,11 @@ addresses of ERR_STATUS and IRQ_ENABLE set, all 64 clock gate enables of
 the node map matched the core reset, since their write term was never
 true.
 
+The core reset matches several roots even so, among them clock gate
+enables whose write term is rare. A patch therefore takes the reset from
+the root that reads the reset synchronizer's last stage, and from the
+net of its buffer tree nearest the cells that it feeds.
+
 Each revision lists the signals that it needs (eco/REVISION/signals.txt).
 Where a signal of the patched RTL has no net in the base, the patch builds
 it from signals that have one.
@@ -605,6 +638,15 @@ changed net are taken off, the global route is updated for them alone,
 and the patched netlist is simulated against the patched RTL on every
 register and output before the detailed route. The ECO rounds and the
 final steps are those of the base (section 8 and the flow).
+
+The reserve flag is registered from the free count register F and the
+four freed terms of the completion unit (R, 0 to 4), as F + R below 16 +
+accept, which equals the next count F + R - accept below 16. The compare
+is built on the register outputs and R, and accept enters the last gate,
+because the next count itself arrives after the adder and left the flag's
+data input 179 ps short on run 15's block. The class of a request meets
+the flag inside the gate of ok_allow_retry that reads F > R + 1, an early
+register input, instead of behind its output.
 
 Sign-off then proves the patched layout against the synthesis of the
 patched RTL (equiv) and the patched RTL itself (rtl), and bounds the
