@@ -462,6 +462,88 @@ foreach inst $new_insts {
 }
 
 # ----------------------------------------------------------------------------
+# The base outside the patch's paths
+# ----------------------------------------------------------------------------
+
+# The revision's ECO rounds repair the paths through the patch alone, so
+# every other cell and net of the base keeps its signed-off form and is
+# marked dont_touch, which also holds the cells moved to those paths. In
+# run 16 the reserve revision's first round went on to rebuffer the base's
+# own worst path (+2.3 ps, inside the 5 ps repair margin) and stopped there
+# with RSZ-0074. The paths are the fan-in and fan-out cones of every net
+# of a new cell, through logic up to the flops, macros and ports.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}
+}
+
+proc patch_paths {insts} {
+  set cells {}
+  set nets {}
+  set queue {}
+  foreach inst $insts {
+    dict set cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend queue [list $net forward] [list $net backward]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net direction
+    if {[dict exists $nets "[$net getName] $direction"]} {
+      continue
+    }
+    dict set nets "[$net getName] $direction" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {($direction eq "forward") != [$iterm isInputSignal]} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+      if {[sequential $inst]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {$direction eq "forward" && [$other isOutputSignal]} {
+          lappend queue [list $next forward]
+        } elseif {$direction eq "backward" && [$other isInputSignal]} {
+          lappend queue [list $next backward]
+        }
+      }
+    }
+  }
+  set names {}
+  foreach key [dict keys $nets] {
+    dict set names [lindex $key 0] 1
+  }
+  list $cells $names
+}
+
+lassign [patch_paths $new_insts] path_cells path_nets
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $path_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $path_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "ECO: [dict size $path_cells] cells and [dict size $path_nets] nets on the patch's paths, $held_cells cells and $held_nets nets held"
+
+# ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
 
@@ -483,6 +565,7 @@ foreach inst $new_insts {
 puts $handle [format "%-28s %d" "gates added" [expr {[llength $new_insts] - $flops}]]
 puts $handle [format "%-28s %d" "flops added" $flops]
 puts $handle [format "%-28s %d" "nets to route" [dict size $touched_nets]]
+puts $handle [format "%-28s %d" "cells on the patch's paths" [dict size $path_cells]]
 close $handle
 
 write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L] $flow_dir/eco_patch.v
