@@ -32,6 +32,7 @@ there.
    14   91a03b6   sign-off      +6.0        0.0          +4.8      0         0      103,320    19,500
    15   13942cf   detailed      -35.6       -69.2        not run   0         0      n/a        n/a
                   route
+   16   7f0cbc8   final steps   +2.3        0.0          +2.5      0         0      103,449    19,515
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -72,12 +73,18 @@ Run 15 took the same RTL from an empty build folder with the scripts of
 is the routed block, extracted by hand, over the worst 1,198 endpoints at
 global route; hold was not measured (record 15).
 
+Run 16 took the same RTL and the same stage keys as run 15 through make
+finish at 12 threads from an empty build folder, on another machine, and
+its row is the final report of the block after the ECO stage. It equals
+run 15's block at every stage (record 16).
+
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
 10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
-14_full_route.rst, 15_base_route.rst.
+14_full_route.rst, 15_base_route.rst, 16_base_and_revisions.rst.
 The picture runs/place.png is
-from run 15 and runs/route.png from run 15 after its ECO stage. runs/signoff.csv is generated:
+from run 15 and runs/route.png from run 15 after its ECO stage, which
+run 16 drew again byte for byte. runs/signoff.csv is generated:
 make signoff writes it by ``signoff run --record``, and the committed copy
 holds the sign-off figures of run 15's base (signoff run --record by hand).

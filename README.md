@@ -16,35 +16,37 @@ channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn b
 
 ## Status
 
-The base block's run-15 layout reached **SIGNOFF PASS** (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable) in a
-`signoff run signoff/c2c_gateway.toml -j 10 --record` started by hand on
-run 15's final block (RTL of b25abf3, flow of 13942cf, ECO stage and final
-steps resumed at 00e5f52): setup +2.3 ps at SS, hold +2.2 ps at FF, 64
-minutes, 17.3 GB (record 15, section 3). That is not yet the one
-`make signoff` from an empty build folder at one commit, and neither
-revision has a signed-off layout, so the release is **not signed off**.
-Before it, run 14 (record 14) took the RTL frozen
-at b25abf3 through `make signoff NUM_CORES=12` at commit 91a03b6 from an
-empty build folder, with no swap file, in 446 minutes. Its detailed route
-ended at 0 violations with a peak of 28.1 GB, its ECO stage met timing in
-two rounds, and its sign-off run ended in **SIGNOFF FAIL** with 27 checks
-passed and one failed: slack passed 36 of its 37 items, setup +6.0 ps at
-SS and hold +4.8 ps at FF, and failed the last one because nothing failed
-under its pending row, which it asked to be removed. The row is gone from
-signoff/pending at commit 12b16de. The project's own checks failed
-four-state-sim, whose bench predated CTRL.ENABLE and saw no link credit;
-its bench now sets ENABLE and passes (12b16de). Run 15 (record 15), the
-same command at commit 13942cf from an empty build folder, was stopped
-after its detailed route (0 violations, router peak 27.4 GB) for want of
-session time; make finish then ran its ECO stage and final steps in the
-same build folder (two rounds, final +2.3 ps setup at SS and +2.5 ps hold
-at FF, ECO routes 25.3 GB), and the base sign-off run by hand on that
-block ended in SIGNOFF PASS (record 15, section 3). The reserve revision, tried on
-run 14's final block, missed setup by 171 ps after its route; its patch
-is improved (commit 4cdd9c9) but not yet closed, and neither revision
-has a signed-off layout. The figures below are from run 14 at commit
-91a03b6 where they name it, and from run 12 at commit 4522159 otherwise.
+The base block is closed but not yet signed off by the release run. Run
+16 (record 16) took the RTL frozen at b25abf3 through `make finish
+NUM_CORES=12` from an empty build folder in a clean clone of 7f0cbc8, with
+no swap file, in 3 h 25 min (largest process 28.5 GB, detailed route
+27.8 GB, ECO routes 25.3 GB). It reproduced run 15's final block exactly:
+the same figures at every stage, setup +2.3 ps at SS and hold +2.5 ps at
+FF in the final reports, and a layout picture equal byte for byte to
+runs/route.png. On that block a `signoff run signoff/c2c_gateway.toml -j 10
+--record` by hand in run 15 ended in **SIGNOFF PASS** (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable),
+setup +2.3 ps at SS, hold +2.2 ps at FF, 64 minutes, 17.3 GB (record 15,
+section 3; runs/signoff.csv). That run was not made by one `make signoff`
+at one commit, and it predates the [[rebuilt]] entries of the base's
+views, which run 16 built and which are committed under views/.
+
+Neither revision has a signed-off layout, so the release is **not signed
+off** and release 1.0 is not made. The reserve patch was rewritten so
+that its flag compares F + R with 16 + accept from registers (commit
+56bda06): the flag's data input went from -179 ps to +197 ps on
+placement estimates. On run 16's final block it routed clean and read
+-130.7 ps on 150 endpoints from u_link_rx.request_class through the
+class gate, and its first ECO round stopped with RSZ-0074 on a base
+path that the patch does not reach. The rounds are now held to the
+patch's own paths (commit 6d41924); that attempt was still running when
+these figures were written (record 16, section 3). The orphan patch
+simulates equal to its patched RTL and reads +57.6 ps through its new
+cells on placement estimates; it has not yet been laid out on run 16.
+
+The table's figures are from run 15 (commit 13942cf, equal to run 16 at
+7f0cbc8) where they name it, from run 14 at commit 91a03b6 and run 12 at
+commit 4522159 otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -66,9 +68,9 @@ has a signed-off layout. The figures below are from run 14 at commit
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 12 |
 | Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,454 placed cells at INGRESS_DEPTH 6, 1.005 times the plan; 103,320 final with the tree and 7,195 hold cells | `make placed-cells`, run 14 |
 | Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 on run 14's final netlist | `make bench`, run 14 |
-| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points (bits of u_mesh_tx.u_req.port_data) resting on its random runs | run 14 |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points resting on its random runs, each a flop without reset that only loads 0, with its reason in the plan (section 10.3) | runs 14 and 15 |
 | Four-state reset | no control output unknown after either reset | failed in run 14 because its bench never set CTRL.ENABLE and saw no link credit; with ENABLE set, 17 control outputs known in 3 runs on the RTL (12b16de) | `make four-state-sim` |
-| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); patch scripts tried on run 14's global-route database (equiv passes on both) and final block: reserve 10 gates and 1 flop, orphan 20 gates and 2 flops (estimates 80 and 2, 40 and 1); reserve routed on run 14's final block at -171 ps, patch improved but not closed | eco/, flow/eco, records 14 and 15 |
+| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); on run 16's final block the reserve patch adds 32 gates and 1 flop (estimate 80 and 2) and routes clean at -130.7 ps before its rounds; the orphan patch adds 20 gates and 2 flops (estimate 40 and 1) on run 16's global-route database; neither revision is signed off | eco/, flow/eco, records 15 and 16 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
@@ -173,20 +175,30 @@ reason from a report, a review or a failing test.
   routes at 26.0 and 25.5 GB by the router's count, with no swap. The
   revisions' routes are not yet measured. The M1 to M2 rail vias are
   unchanged.
-- ECO revisions: the patches are scripts (flow/eco, eco/REVISION). On
-  run 14's final block the reserve patch simulated equal to its patched
-  RTL, routed clean (router peak 25.7 GB) and missed setup by 171 ps,
-  through two grant masks in series. With the mask and placement fixes
-  of 4cdd9c9 that path reads +55.8 ps on placement estimates, but the
-  new flag flop's data input reads -179 ps (the next free count arrives
-  late and the flag flop is clocked early); that fix is not made. The
-  orphan patch reads -9.0 ps on the same estimates. Neither revision has
-  gone through its ECO rounds and sign-off.
-- `make views` ran on run 14's routed, extracted block (commit 7b8c711):
-  the LEF passed its band check, and the SS model built a second time
-  came out equal. No views are committed yet; they come from the run
-  whose base and revisions are signed off, with their [[rebuilt]]
-  entries, and release 1.0 is not done.
+- ECO revisions: the patches are scripts (flow/eco, eco/REVISION). The
+  reserve flag's data input is closed by the new compare (+197 ps on
+  placement estimates, commit 56bda06), but the class of a request
+  arrives late at the allocator: on run 16's final block the routed
+  patch read -130.7 ps on 150 endpoints, all from u_link_rx.request_class,
+  and the revision's ECO rounds must close them. Their first round
+  stopped with RSZ-0074 while rebuffering a base path outside the patch;
+  the rounds are now held to the patch's paths (commit 6d41924), and that
+  attempt has no result yet (record 16). The orphan revision has not been
+  laid out on run 16. Neither revision has gone through sign-off, and
+  the revisions' route memory on run 16 is 26.0 GB for the reserve patch.
+- Views: `make views` wrote the base's views from run 16's final block,
+  and its abstract and SS and FF models are committed under views/ with
+  [[rebuilt]] entries in signoff/c2c_gateway.toml. The revisions' views
+  and their entries wait for their layouts.
+- The rtl check leaves 26 points to its random runs; each is a flop
+  without reset that only loads 0, listed with its reason in the plan
+  (section 10.3), found by a constant search on the synthesized netlist
+  that matched the check on three synthesized extracts. The list is still
+  to be compared with points.txt of the next whole sign-off run.
+- A whole `make signoff` (base from an empty build folder, both
+  revisions, views and three sign-off runs) takes about 8 hours on this
+  machine, longer than one working session, so it can only finish by
+  resuming from its saved stages.
 - Margins are thin (run 14's sign-off, record 14): hold +4.8 ps at FF
   (a scan input), port skew 45.0 ps against 47.15 ps at SS, the worst
   data slew 317.4 ps against 320 ps at SS and the worst clock pin slew
