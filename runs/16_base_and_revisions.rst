@@ -82,3 +82,32 @@ revision has no business on that path, so the patch now marks every cell
 and net outside the fan-in and fan-out cones of its new cells' nets
 dont_touch (commit 6d41924): 1,838 cells and 1,447 nets stay free on this
 block. The base's rounds are unchanged.
+
+3 Reserve revision, second attempt
+==================================
+
+With the rounds held to the patch's paths (commit 6d41924), make's
+recipe ran again from the revision's synthesis. The patch marked 108,791
+cells and 98,264 nets of the base dont_touch and left 1,838 cells and
+1,447 nets on its paths; it added the same 33 cells, simulated equal
+again, and its route ended with 0 violations (12 minutes, router peak
+25.3 GB; the whole attempt 42 minutes, largest process 26.0 GB). The
+extracted block read the same -130.7 ps on 150 endpoints, and the first
+round stopped with the same RSZ-0074 on the same net, so the dont_touch
+marks do not keep the repair from building that net's tree. Before the
+error the repair had also failed to rebuffer the patch's own critical
+nets::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_link_rx.request_class$_DFF_P_/QN
+   [WARNING RSZ-0075] makeBufferedNet failed for driver place8732/Y
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _114529_/Y
+
+The base's own rounds rebuffered from the same kind of database without
+either message, so the cause lies in what the revision's database holds
+for its global routes after the patch (the guides written by the
+patch's incremental global route and read back by the round), and it was
+not found in this run. Not tried yet: the cause of RSZ-0074 on this
+database, a patch that brings the request class to the allocator on a
+faster path of its own, and the orphan revision on run 16. The first
+attempt is one of the three that a miss needs before it may stand as
+pending, and this is the second.

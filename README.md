@@ -39,8 +39,10 @@ placement estimates. On run 16's final block it routed clean and read
 -130.7 ps on 150 endpoints from u_link_rx.request_class through the
 class gate, and its first ECO round stopped with RSZ-0074 on a base
 path that the patch does not reach. The rounds are now held to the
-patch's own paths (commit 6d41924); that attempt was still running when
-these figures were written (record 16, section 3). The orphan patch
+patch's own paths (commit 6d41924), and the second attempt stopped with
+the same error; the repair also failed to rebuffer the patch's own
+critical nets there (RSZ-0075), so the cause lies in the revision's
+database and is open (record 16, section 3). The orphan patch
 simulates equal to its patched RTL and reads +57.6 ps through its new
 cells on placement estimates; it has not yet been laid out on run 16.
 
@@ -182,8 +184,9 @@ reason from a report, a review or a failing test.
   patch read -130.7 ps on 150 endpoints, all from u_link_rx.request_class,
   and the revision's ECO rounds must close them. Their first round
   stopped with RSZ-0074 while rebuffering a base path outside the patch;
-  the rounds are now held to the patch's paths (commit 6d41924), and that
-  attempt has no result yet (record 16). The orphan revision has not been
+  the rounds are now held to the patch's paths (commit 6d41924), and the
+  second attempt stopped with the same error and failed rebuffers of the
+  patch's own nets (RSZ-0075); the cause is open (record 16). The orphan revision has not been
   laid out on run 16. Neither revision has gone through sign-off, and
   the revisions' route memory on run 16 is 26.0 GB for the reserve patch.
 - Views: `make views` wrote the base's views from run 16's final block,
@@ -196,9 +199,9 @@ reason from a report, a review or a failing test.
   that matched the check on three synthesized extracts. The list is still
   to be compared with points.txt of the next whole sign-off run.
 - A whole `make signoff` (base from an empty build folder, both
-  revisions, views and three sign-off runs) takes about 8 hours on this
-  machine, longer than one working session, so it can only finish by
-  resuming from its saved stages.
+  revisions, views and three sign-off runs) takes about 8 hours by the
+  stage times of runs 15 and 16, longer than one working session, so it
+  can only finish by resuming from its saved stages.
 - Margins are thin (run 14's sign-off, record 14): hold +4.8 ps at FF
   (a scan input), port skew 45.0 ps against 47.15 ps at SS, the worst
   data slew 317.4 ps against 320 ps at SS and the worst clock pin slew
