@@ -5,11 +5,12 @@ Run 16: the base again, and the revisions on its block
 Run 16 takes the RTL frozen at commit b25abf3 through ``make finish
 NUM_CORES=12`` from an empty build folder, in a clean clone of commit
 7f0cbc8 on a new machine with no swap file. Its stage keys are those of
-run 15 (no base-keyed file changed since 13942cf). The reserve and
-orphan revisions then run through ``make eco-layout-orphan NUM_CORES=12``
-in the same build folder at commit 2eda559, whose changes touch only the
-revisions' keys. The resident memory of every process was sampled every
-15 seconds.
+run 15 (no base-keyed file changed since 13942cf). The reserve
+revision then ran through ``make eco-layout-orphan
+NUM_CORES=12`` in the same build folder at commits 2eda559 and 6d41924,
+whose changes touch only the revisions' keys; the orphan revision, which
+waits for it, did not start. The resident memory of every process was
+sampled every 15 seconds.
 
 1 Base
 ======
