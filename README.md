@@ -120,7 +120,9 @@ sign-off run 76 (`-j 10`, record 14). CI's own run of .ci/run passed
 at 13942cf in 2,476 seconds (41 minutes), and .ci/run passed in a fresh
 clone of 8de7750 with an empty HOME in 2,049 seconds (34 minutes, 4
 passed, 0 failed, nothing else running), and again in a fresh clone of
-42ea215 in 1,990 seconds (33 minutes, 4 passed, 0 failed).
+42ea215 in 1,990 seconds (33 minutes, 4 passed, 0 failed). On the
+machine of run 16 it passed in a fresh clone of 9efea4f with an empty
+HOME in 1,483 seconds (25 minutes, 4 passed, 0 failed).
 
 ## Documents
 
@@ -210,7 +212,7 @@ reason from a report, a review or a failing test.
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI takes 33 to 41 minutes (fresh clones of 8de7750 and 42ea215; CI's run at
-  13942cf) against the 20-minute aim, most of it in synthesis and
+- CI takes 25 to 41 minutes (fresh clones of 8de7750, 42ea215 and
+  9efea4f; CI's run at 13942cf) against the 20-minute aim, most of it in synthesis and
   placement for the early sign-off run and the floorplan check on the
   placed database, which are kept.
