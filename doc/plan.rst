@@ -636,8 +636,18 @@ of the same clock and gating, and goes into that flop's scan chain just
 ahead of it, which adds one inversion to the chain. The wires of every
 changed net are taken off, the global route is updated for them alone,
 and the patched netlist is simulated against the patched RTL on every
-register and output before the detailed route. The ECO rounds and the
-final steps are those of the base (section 8 and the flow).
+register and output before the detailed route. The final steps are
+those of the base (section 8 and the flow), and so are the ECO rounds
+but for one point: OpenROAD's timing repair, on a block whose nets all
+have wires, builds the tree of each net that it rebuffers from the
+global router's routes, and a session that starts from a routed
+database holds none. On the reserve revision every rebuffering then
+failed and a base net whose driver shares its gcell with a load stopped
+the repair (record 16, section 4). A revision's rounds therefore repair
+with Steiner trees from the pins (flow/eco/round.tcl), on the extracted
+timing of the routed block as before. The base's rounds keep their
+script until the base is laid out again, since their stage key holds
+run 16's routed base.
 
 The reserve flag is registered from the free count register F and the
 four freed terms of the completion unit (R, 0 to 4), as F + R below 16 +

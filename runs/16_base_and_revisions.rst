@@ -112,3 +112,61 @@ database, a patch that brings the request class to the allocator on a
 faster path of its own, and the orphan revision on run 16. The first
 attempt is one of the three that a miss needs before it may stand as
 pending, and this is the second.
+
+4 Reserve revision, third attempt: the cause of RSZ-0074
+=========================================================
+
+The cause was found in a scratch session on the second attempt's
+database (the revision after its patch route, with its extracted SPEF),
+which repeated the round's steps up to the repair:
+
+- With the resizer's debug output on (``set_debug_level RSZ repair_net
+  2``), the repair printed the pins of 33 drivers, 183 pins in all, and
+  not one route segment. After ``global_route -start_incremental`` in a
+  session that reads a routed database, the global router holds no
+  routes in memory.
+- OpenROAD's repair_timing sets the detailed-route parasitics source
+  whenever every net has wires (its Tcl reads ``design_is_routed``), and
+  with that source it builds the tree of each net that it rebuffers from
+  the global router's routes. With none, the tree of a net holds only the
+  loads in the driver's own gcell. A net with no such load gives no tree
+  (RSZ-0075, a warning, and the move is skipped); a net with one gives a
+  tree short of loads, which is an error (RSZ-0074) and ends the repair.
+- u_ob.fetch_check_entry[1]'s net has its driver and the load
+  rebuffer15259 0.3 um apart in one gcell, and its third pin,
+  place8590/A, 23 um away. It lies on the base's worst path (+2.3 ps),
+  inside the repair's 5 ps setup margin, so the repair visited it and
+  stopped. The dont_touch marks of the second attempt do not keep the
+  resizer from building a tree.
+- The base's rounds were not spared: run 16's first base round logged
+  RSZ-0075 twice (u_ob.fetch_check_entry[0] and u_ib.in_use[11]) and
+  repaired by resizing alone. Section 3's statement that the base's
+  rounds rebuffered without either message was wrong.
+
+Reading the SPEF, then ``estimate_parasitics -placement`` and the SPEF
+again, did not help (the repair sets its source itself). With
+``design_is_routed`` answering no while repair_timing runs and the
+placement source set, the same session repaired the revision to the
+base's own +2.3 ps: 19 cells resized, 3 buffers inserted and 1 pin swap,
+with buffer trees built as Steiner trees from the pins.
+
+That is the revision's round script now (flow/eco/round.tcl, driven by
+flow/eco/rounds.sh, commit d710439). The base's ECO stage keeps
+flow/tcl/eco.tcl, whose stage key holds run 16's routed base; the base
+takes the same change when it is laid out again. The revision's rounds
+and final steps got a stage key of their own, so the patch and its route
+of the second attempt stood, and their route stamp was made by hand for
+that route, which the same recipe had made at the same key.
+
+``make eco-layout-reserve NUM_CORES=12`` then ran the rounds and the
+final steps in 29 minutes, largest process 26.0 GB:
+
+- Round 1 read the extracted block at -130.7 ps on 150 endpoints,
+  repaired it as in the scratch session and routed the 28 changed nets
+  with 0 violations and 0 antenna violations in 10 minutes (router peak
+  25.4 GB).
+- Round 2 read the extracted block at +2.3 ps setup at SS and +2.5 ps
+  hold at FF, found no miss and carried it on.
+- The final reports read setup +2.3 ps at SS and hold +2.5 ps at FF in
+  the functional mode, and hold +6.3 ps at FF in the shift mode: the
+  base's own worst paths, untouched by the revision.
