@@ -10,6 +10,9 @@ export FLOW_HOME FLOW_DIR CHECK_OUT CHECK_JOBS
 
 SCAN_DB    ?= $(FLOW_DIR)/6_final.odb
 LAYOUT_DB  ?= $(FLOW_DIR)/6_final.odb
+# A revision's folder holds no floorplan, so its layout check compares
+# with the base's (make signoff passes it)
+LAYOUT_FLOORPLAN ?= $(FLOW_DIR)/2_1_floorplan.odb
 CLOCK_DB   ?= $(FLOW_DIR)/6_final.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
 PLACED_DB  ?= $(FLOW_DIR)/3_place.odb
@@ -54,7 +57,7 @@ four-state-sim:
 
 layout-check:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; CHECK_DB=$(LAYOUT_DB) timeout 1800 $(CHECK_OPENROAD) flow/check/floorplan_check.tcl \
+	set -o pipefail; CHECK_DB=$(LAYOUT_DB) CHECK_FLOORPLAN=$(LAYOUT_FLOORPLAN) timeout 1800 $(CHECK_OPENROAD) flow/check/floorplan_check.tcl \
 	  | tee $(CHECK_OUT)/layout_check.log
 
 clock-arrival:
