@@ -170,3 +170,34 @@ final steps in 29 minutes, largest process 26.0 GB:
 - The final reports read setup +2.3 ps at SS and hold +2.5 ps at FF in
   the functional mode, and hold +6.3 ps at FF in the shift mode: the
   base's own worst paths, untouched by the revision.
+
+5 Orphan revision
+=================
+
+The orphan revision ran through make's recipe in the same build folder
+at commit d710439, its patch while the reserve's rounds ran (``make``
+of its patch stamp with ``eco_after=`` on the command line, so that it
+did not wait for the reserve), and its route, rounds and final steps by
+``make eco-layout-orphan NUM_CORES=12`` once the reserve was done: 47
+minutes, largest process 26.2 GB.
+
+- The patch added 20 gates and 2 flops (u_csr.error_status[6] and
+  u_csr.irq_enable[6]), against the estimate of 40 gates and 1 flop,
+  and 38 nets to route. The patched netlist simulated equal to the
+  patched RTL on all 31,998 compared registers and outputs.
+- Its route ended with 0 violations in 12 minutes (router peak
+  25.6 GB).
+- Round 1 read the extracted block at -25.1 ps on 87 endpoints, all from
+  u_dat_restore.stage_valid, whose net the patch loads, into the clock
+  gates of the outbound side store (u_ob.g_side[*]). The repair swapped
+  3 cells to a faster threshold voltage and routed the 9 changed nets
+  with 0 violations in 10 minutes (router peak 25.4 GB).
+- Round 2 read +6.4 ps setup at SS and +2.5 ps hold at FF and carried
+  the block on.
+- The final reports read setup +6.4 ps at SS and hold +2.5 ps at FF in
+  the functional mode, and hold +6.3 ps at FF in the shift mode.
+
+The revision's final block has 103,471 standard cells, 22 more than the
+base, and the reserve's 103,485, 36 more (its 33 patch cells and the 3
+buffers of its round); flops 30,921 and 30,920 against the base's
+30,919.
