@@ -339,3 +339,21 @@ reason = "the APB request, its acknowledge, the core-ready level and the interru
 scheme = "qualified"
 from   = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_write_data", "u_apb_bridge.held_strobe", "u_csr.access_read_data", "u_csr.access_error"]
 reason = "held stable from before the request rises until the synchronized acknowledge is seen, and the read data before the acknowledge"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models go to chip integration from views/,
+# so every run compares them with the ones that make views has just built
+[[rebuilt]]
+committed = "views/c2c_gateway_orphan.lef"
+built     = "build/views/c2c_gateway_orphan/c2c_gateway_orphan.lef"
+
+[[rebuilt]]
+committed = "views/c2c_gateway_orphan_SS.lib"
+built     = "build/views/c2c_gateway_orphan/c2c_gateway_orphan_SS.lib"
+
+[[rebuilt]]
+committed = "views/c2c_gateway_orphan_FF.lib"
+built     = "build/views/c2c_gateway_orphan/c2c_gateway_orphan_FF.lib"
