@@ -79,7 +79,7 @@ $(call eco_stamp,$(1),patch): | $(call eco_stamp,$(1),synth) $(call stamp,finish
 	FLOW_DIR=$(ECO_DIR)/$(1)/flow ECO_REVISION=$(1) ECO_BASE=$(FLOW_DIR)/6_final.odb \
 	  $(OPENROAD) -log $(ECO_DIR)/$(1)/flow/logs/apply.log flow/eco/apply.tcl
 	python3 flow/eco/signatures.py check --netlist $(ECO_DIR)/$(1)/flow/eco_patch.v \
-	  --reference $(ECO_DIR)/$(1)/reference_patched.json --allow-unmatched \
+	  --reference $(ECO_DIR)/$(1)/reference_patched.json --signals eco/$(1)/signals.txt --allow-unmatched \
 	  | tee $(ECO_DIR)/$(1)/flow/logs/patch_check.log
 	touch $$@
 

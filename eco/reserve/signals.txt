@@ -8,6 +8,20 @@ keep             c2c_alloc*/w:* c2c_completion*/w:freed c2c_completion*/w:first_
 # write strobes would otherwise be taken for the reset
 bias             u_csr.access_address  0x000:0x014:4 0x100:0x1FC:4
 
+# An entry is freed when its first source is set and its group is not
+# empty. Random groups are never empty, so without these the first-source
+# registers pass for the freed terms (run 16's first layout of this
+# revision took them, and counted entries that were not freed). The
+# class 0 waits, which are never all clear at random, and free counts
+# around the reserve are set in some vectors too, so that the class 1
+# grant and the flag's threshold are compared.
+bias             u_tracker.u_completion.freed_group_q[0]  0
+bias             u_tracker.u_completion.freed_group_q[1]  0
+bias             u_tracker.u_completion.freed_group_q[2]  0
+bias             u_tracker.u_completion.freed_group_q[3]  0
+bias             u_alloc.wait0                            0
+bias             u_alloc.free_entries                     0x000:0x014:1
+
 # Label          Reference  Expression
 grant            base       u_alloc.grant
 grant_class      base       u_alloc.grant_class

@@ -11,7 +11,8 @@ every net carries a signature of its function. Two commands use them:
   find   the nets of the mapped netlist that carry a reference signal,
          in either polarity, with the root of each buffer tree
   check  the next state of every register and every output of a patched
-         netlist against the patched reference
+         netlist against the patched reference, with the biases of the
+         signals file where one is given
 """
 
 import argparse
@@ -608,6 +609,10 @@ def find(arguments):
 
 
 def check(arguments):
+    # The same biases as the search, so that rare values of the signals
+    # that the patch reads are compared too
+    if arguments.signals:
+        set_biases(arguments.reference, read_requests(arguments.signals)[1])
     library = load_liberty(platform_liberty(arguments.flow_home))
     netlist = load_netlist(arguments.netlist)
     values, flops, drivers = simulate_netlist(netlist, library)
