@@ -201,3 +201,46 @@ The revision's final block has 103,471 standard cells, 22 more than the
 base, and the reserve's 103,485, 36 more (its 33 patch cells and the 3
 buffers of its round); flops 30,921 and 30,920 against the base's
 30,919.
+
+6 Reserve revision: sign-off finds a wrong freed term
+=====================================================
+
+A sign-off run of the reserve revision's block of section 4 (``signoff
+run signoff/c2c_gateway_reserve.toml -j 12``, by hand in the build
+folder of run 16 at commit 9a09d32) failed two checks before it was
+stopped, once its verdict was plain:
+
+- equiv: 1 of 30,920 registers' next states differs from the synthesis
+  of the patched RTL, u_alloc.f_lt16.
+- gatesim: the random test fails on the final netlist from all four
+  starts (the synthesized netlist passes): ``gateway PCrdGrant of type 1
+  with at most 15 entries free for 64 cycles`` at cycle 3,593.
+
+The other checks that had ended passed (lock, rebuilt, placement, size,
+structure, grid, bench, macros, design, crossings, coverage, frozen,
+parasitics, electrical, corners, slack, lvs, power, drc, mutants, ir);
+rtl, goals and record had not ended.
+
+The cause is in the nets that the patch reads. The cone of the flag's
+data input in the final netlist ends, besides the free count's QN outputs,
+the reset tree and accept's inverse, on the QN outputs of the completion
+unit's first-source registers (u_tracker.u_completion.first_q[0] to [3]),
+where the freed terms were meant. An entry is freed when its first
+source is set and its group register is not empty; in the search's
+random vectors a group register is never empty, so first_q and freed
+carried the same signature and the search listed the register first.
+The flag then counted entries that were not freed, read F + R too high,
+and let class 1 grants through below 16 free entries. The search had
+also taken for grant's inverse a second net (_063755_) that matched only
+because the class 0 waits were never all clear at random (the class 1
+grant was seen in 6 of 4,096 vectors, accept in 47).
+
+The patch check simulates the patched netlist against the patched RTL
+with the same random values, so it passed the wrong patch (0 of 31,997
+differ). With the group registers held empty, the class 0 waits clear
+and the free count around the reserve in a share of the vectors, it
+reports the flag on run 16's reserve block (1 of 31,997 differs), and
+the search then lists the true freed terms alone and one inverse of
+grant. Commit b2f28ff adds these biases to the reserve's signals file
+and makes the patch check apply a revision's biases; the reserve is laid
+out again from its synthesis.
