@@ -62,13 +62,12 @@ set not_taken   [add_gate AOI21x1 [list A1 $high_zero A2 $taken_low B $sixteen]]
 set next_below [add_gate OAI21x1 [list A1 [inverse_net accept] A2 $not_taken B $not_kept]]
 set not_below [add_flop [register_name u_alloc.f_lt16] $next_below "u_alloc.free_count\[4\]"]
 
-# Class 1 grants held below 16 free entries. The class arrives late, so it
-# meets the flag in one NAND, and the grant's inverse copies take the AND
-# of the two instead of an inverter behind the NAND.
+# Class 1 grants held below 16 free entries. The grant reads the class 1
+# waits as wait1 != 0, which the flag masks as the patched RTL writes it,
+# so that the grant, its class and the decrement of the class 1 waits all
+# follow. The base carries wait1 != 0 inverted.
 set below [add_gate INVx1 [list A $not_below]]
-set grant_allowed [add_gate NAND2x1 [list A [signal_net grant_class] B $below]]
-set grant_held [add_gate AND2x2 [list A [signal_net grant_class] B $below]]
-mask_signal grant $grant_allowed $grant_held
+mask_signal wait1_any $not_below $below
 
 # Class 1 requests with AllowRetry retried below 16 free entries. The
 # check's own gate reads F > R + 1 from its register, which is early, and

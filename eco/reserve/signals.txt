@@ -12,19 +12,22 @@ bias             u_csr.access_address  0x000:0x014:4 0x100:0x1FC:4
 # empty. Random groups are never empty, so without these the first-source
 # registers pass for the freed terms (run 16's first layout of this
 # revision took them, and counted entries that were not freed). The
-# class 0 waits, which are never all clear at random, and free counts
-# around the reserve are set in some vectors too, so that the class 1
-# grant and the flag's threshold are compared.
+# class 0 and class 1 waits, which are never all clear at random, and
+# free counts around the reserve are set in some vectors too, so that
+# the class 1 grant, the waits' updates and the flag's threshold are
+# compared. A bias sets its values in turn and leaves one share random,
+# so the lists differ in length, and the waits and counts meet in every
+# combination.
 bias             u_tracker.u_completion.freed_group_q[0]  0
 bias             u_tracker.u_completion.freed_group_q[1]  0
 bias             u_tracker.u_completion.freed_group_q[2]  0
 bias             u_tracker.u_completion.freed_group_q[3]  0
 bias             u_alloc.wait0                            0
-bias             u_alloc.free_entries                     0x000:0x014:1
+bias             u_alloc.wait1                            0 0x001
+bias             u_alloc.free_entries                     0x000:0x015:1
 
 # Label          Reference  Expression
-grant            base       u_alloc.grant
-grant_class      base       u_alloc.grant_class
+wait1_any        base       u_alloc.wait1[0] | u_alloc.wait1[1] | u_alloc.wait1[2] | u_alloc.wait1[3] | u_alloc.wait1[4] | u_alloc.wait1[5] | u_alloc.wait1[6] | u_alloc.wait1[7] | u_alloc.wait1[8]
 ok_allow_retry   base       u_alloc.ok_allow_retry
 want_accept      base       u_alloc.want_accept
 allow_retry      base       u_alloc.allow_retry
