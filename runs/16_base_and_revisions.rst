@@ -244,3 +244,49 @@ the search then lists the true freed terms alone and one inverse of
 grant. Commit b2f28ff adds these biases to the reserve's signals file
 and makes the patch check apply a revision's biases; the reserve is laid
 out again from its synthesis.
+
+With the biases, the recipe's patch check failed the next attempt on
+another point (5 of 31,997 differed, u_alloc.retry_wait1[0] to [4]): the
+patch masked the grant's own nets, but the class 1 waits count down on a
+class 1 grant that the base computes without any net that carries the
+grant (the search finds none for grant and class together), so the
+count went down on grants that the flag holds. The patched RTL writes
+the mask on wait1 != 0 inside the grant, and the base carries wait1 != 0
+on one net (inverted): the patch now masks that net, which the grant,
+its class and the count all read. The patch check then passed (0 of
+31,997 differ, with the biases), at 28 gates and 1 flop against 32 and
+1 before (commit after b2f28ff).
+
+7 Orphan revision: sign-off
+===========================
+
+``signoff run signoff/c2c_gateway_orphan.toml --out build/so_orphan -j
+12 --record``, by hand on the orphan block of section 5 in the build
+folder of run 16, at commit 9a09d32 (its inputs are those of the later
+commits up to b2f28ff, which touch only the reserve and the patch
+check), ended in **SIGNOFF PASS**: 30 checks passed; antenna (the kit
+has no antenna rules), levels, faults and record (written, not compared)
+not applicable. 42 minutes, largest process 20.9 GB. Its figures, now in
+runs/signoff.csv under c2c_gateway_orphan:
+
+- setup +6.4 ps at SS and hold +2.2 ps at FF, 128,580 endpoints timed;
+- equiv against the synthesis of the patched RTL and rtl against the
+  patched RTL both passed, and gatesim passed 24 of 24 runs on the
+  synthesized and the final netlist;
+- the goals passed, with cells_added and cells_moved within 150 and 300
+  (the report's figures are given in the README's table);
+- power 119.52 mW, die 46,402 um2, cell area 19,517 um2.
+
+The orphan's layout, views and sign-off were made at the stage keys of
+commit d710439. Commit b2f28ff changed the patch check's code, which
+re-keys the orphan's stages: they are made again in the next run of
+make, and nothing in the orphan's patch, its route or its checks depends
+on that change.
+
+The rtl check left 26 of 95,537 points to its random runs, and its
+points.txt lists exactly the 26 registers of the plan's section 10.3:
+u_mesh_tx.u_req.port_data[29:26], their copies in the four resend slots
+(u_resend.g_slot[0..3].flit_value[29:26]), u_rsp_restore.check_flit[34:33],
+and u_rsp_restore.u_queue's entry_data[34] of entries 0 to 2 and its
+pop_data[34]. The list written from the constant search is therefore the
+check's own. The goals report 22 cells added and 0 moved.
