@@ -616,9 +616,23 @@ enables whose write term is rare. A patch therefore takes the reset from
 the root that reads the reset synchronizer's last stage, and from the
 net of its buffer tree nearest the cells that it feeds.
 
+A register that is almost never zero at random hides every term that
+reads it as zero. The reserve revision's first layout took the completion
+unit's first-source registers for its freed terms, since an entry is
+freed when its first source is set and its group is not empty, and the
+random groups were never empty; and its grant mask missed the count of
+class 1 waits, whose class 0 waits were never all clear at random (record
+16, section 6). The reserve therefore sets those registers to zero, and
+the free count to each value around the reserve, in a share of the
+vectors. The check of the patched netlist against the patched RTL
+(section 11.2) uses the same biases, and failed on both faults once they
+were set.
+
 Each revision lists the signals that it needs (eco/REVISION/signals.txt).
 Where a signal of the patched RTL has no net in the base, the patch builds
-it from signals that have one.
+it from signals that have one, or masks a signal that the patched RTL
+masks: the reserve masks wait1 != 0 with the flag, as its RTL writes the
+grant, since the class 1 grant has no net of its own in the base.
 
 11.2 Patch and route
 --------------------
