@@ -255,7 +255,7 @@ the mask on wait1 != 0 inside the grant, and the base carries wait1 != 0
 on one net (inverted): the patch now masks that net, which the grant,
 its class and the count all read. The patch check then passed (0 of
 31,997 differ, with the biases), at 28 gates and 1 flop against 32 and
-1 before (commit after b2f28ff).
+1 before (commit 5cc91b0).
 
 7 Orphan revision: sign-off
 ===========================
@@ -290,3 +290,29 @@ u_mesh_tx.u_req.port_data[29:26], their copies in the four resend slots
 and u_rsp_restore.u_queue's entry_data[34] of entries 0 to 2 and its
 pop_data[34]. The list written from the constant search is therefore the
 check's own. The goals report 22 cells added and 0 moved.
+
+8 Reserve revision, laid out again
+==================================
+
+With the patch of section 6 (commits b2f28ff and 5cc91b0, which
+re-keyed the revision from its synthesis), the recipe ran its patch stage
+by ``make`` of its patch stamp (15 minutes, largest process 4.5 GB) while
+the orphan's sign-off ran, and ``make eco-layout-reserve NUM_CORES=12``
+once it had ended (50 minutes, largest process 26.5 GB):
+
+- The patch added 28 gates and 1 flop (estimate 80 and 2) and 48 nets to
+  route, and the patch check, with the biases, found 0 of 31,997
+  registers and outputs different. Its route ended with 0 violations in
+  12 minutes (router peak 25.4 GB).
+- Round 1 read the extracted block at -132.8 ps on 151 endpoints, from
+  u_link_rx.request_class as before, and repaired it as in section 4
+  (19 cells resized, 3 buffers, 1 pin swap); the 28 changed nets routed
+  with 0 violations in 12 minutes (router peak 25.9 GB).
+- Round 2 found no miss. The final reports read setup +0.04 ps at SS,
+  on u_link_rx.rsp_flit[9] to u_snp_path.txrsp_flit[6], a base path that
+  the repair's resizing reached (+2.3 ps before it), and hold +2.5 ps
+  at FF; +6.3 ps hold at FF in the shift mode.
+- The final block has 103,481 standard cells (32 more than the base)
+  and 30,920 flops. Its own checks passed: the scan shift simulation
+  (chain 0 is 3,858 flops long, parity 0), the layout check against the
+  base's floorplan, and the clock arrival at the port registers.
