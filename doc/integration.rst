@@ -547,3 +547,31 @@ make eco applies to a copy of the frozen RTL, and each revision's patch
 of the routed base is a script in the same folder (implementation plan,
 section 11). Each new flop joins the scan chain of its neighbour in the
 base, so that chain is one flop longer and has one more inversion.
+
+.. table:: Revisions on run 16's base (record 16)
+
+   ==========================  ==================  ==================  ==================
+   Figure                      base                reserve             orphan
+   ==========================  ==================  ==================  ==================
+   gates and flops added       none                28 gates, 1 flop    20 gates, 2 flops
+   (patch; estimate)                               (80, 2)             (40, 1)
+   cells added, moved          none                32, 4               22, 0
+   (sign-off goals)
+   standard cells              103,449             103,481             103,471
+   flops                       30,919              30,920              30,921
+   setup at SS, hold at FF     +2.3 ps, +2.2 ps    +0.04 ps, +2.2 ps   +6.4 ps, +2.2 ps
+   (sign-off)
+   scan chains changed         none                chain 0: 3,858      chain 1: 3,859
+                                                   flops, parity 0     flops, parity 1
+   sign-off verdict            SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+                               (run 15, by hand)   (by hand)           (by hand)
+   ==========================  ==================  ==================  ==================
+
+The base's figures are run 15's sign-off run, whose block run 16 made
+again exactly; the revisions' are the sign-off runs of record 16 on run
+16's block. None of these runs was one make signoff at one commit; that
+run, which release 1.0 needs, is still to be made. The LEF abstract of
+each revision equals the base's; the Liberty models differ in the
+library name, the area and the values of many arcs, each extracted
+again from the revision's own block (the orphan's SS model against the
+base's: 6,048 lines differ, the first arc by 0.13 ps).

@@ -9,8 +9,11 @@ run 15 (no base-keyed file changed since 13942cf). The reserve
 revision then ran through ``make eco-layout-orphan
 NUM_CORES=12`` in the same build folder at commits 2eda559 and 6d41924,
 whose changes touch only the revisions' keys; the orphan revision, which
-waits for it, did not start. The resident memory of every process was
-sampled every 15 seconds.
+waits for it, did not start. In the next session, on the same build
+folder, the cause of the reserve's stop was found (section 4), both
+revisions were laid out by make's recipes (sections 4, 5 and 8) and
+signed off by hand (sections 6, 7 and 9). The resident memory of every
+process was sampled every 15 seconds.
 
 1 Base
 ======
@@ -316,3 +319,26 @@ once it had ended (50 minutes, largest process 26.5 GB):
   and 30,920 flops. Its own checks passed: the scan shift simulation
   (chain 0 is 3,858 flops long, parity 0), the layout check against the
   base's floorplan, and the clock arrival at the port registers.
+
+9 Reserve revision: sign-off
+============================
+
+``signoff run signoff/c2c_gateway_reserve.toml --out build/so_reserve
+-j 12 --record``, by hand on the block of section 8 with its views just
+built and copied to views/ (committed after the run), ended in
+**SIGNOFF PASS**: 30 checks passed; antenna, levels, faults and record
+(written, not compared) not applicable. 51 minutes, largest process
+22.7 GB, while CI's script ran beside it in a fresh clone. Its figures,
+in runs/signoff.csv under c2c_gateway_reserve:
+
+- setup +0.04 ps at SS (the path of section 8) and hold +2.2 ps at FF,
+  128,570 endpoints timed;
+- equiv and rtl passed, the rtl check leaving the same 26 points to its
+  random runs as the orphan's (of 95,534), and gatesim passed 24 of 24;
+- the goals report 32 cells added and 4 moved, against 150 and 300;
+- power 119.53 mW, cell area 19,519 um2.
+
+Both revisions are therefore signed off by hand on run 16's block, and
+the base by run 15's run by hand on the same block. None of the three
+verdicts comes from one make signoff at one commit, which release 1.0
+still needs.

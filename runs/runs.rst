@@ -33,6 +33,10 @@ there.
    15   13942cf   detailed      -35.6       -69.2        not run   0         0      n/a        n/a
                   route
    16   7f0cbc8   final steps   +2.3        0.0          +2.5      0         0      103,449    19,515
+   16   d710439   orphan        +6.4        0.0          +2.2      0         0      103,471    19,517
+                  sign-off
+   16   5cc91b0   reserve       +0.04       0.0          +2.2      0         0      103,481    19,519
+                  sign-off
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -78,6 +82,12 @@ finish at 12 threads from an empty build folder, on another machine, and
 its row is the final report of the block after the ECO stage. It equals
 run 15's block at every stage (record 16).
 
+The two revision rows are the sign-off runs by hand of the orphan and
+reserve revisions, laid out by make's recipes on run 16's final block
+(record 16, sections 4 to 9): the orphan's at the stage keys of commit
+d710439, the reserve's at those of 5cc91b0. Their cells are the final
+blocks' standard cells.
+
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
@@ -87,4 +97,5 @@ The picture runs/place.png is
 from run 15 and runs/route.png from run 15 after its ECO stage, which
 run 16 drew again byte for byte. runs/signoff.csv is generated:
 make signoff writes it by ``signoff run --record``, and the committed copy
-holds the sign-off figures of run 15's base (signoff run --record by hand).
+holds the sign-off figures of run 15's base and of the revisions' runs of
+record 16 (each by signoff run --record by hand).

@@ -16,39 +16,44 @@ channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn b
 
 ## Status
 
-The base block is closed but not yet signed off by the release run. Run
-16 (record 16) took the RTL frozen at b25abf3 through `make finish
-NUM_CORES=12` from an empty build folder in a clean clone of 7f0cbc8, with
-no swap file, in 3 h 25 min (largest process 28.5 GB, detailed route
-27.8 GB, ECO routes 25.3 GB). It reproduced run 15's final block exactly:
-the same figures at every stage, setup +2.3 ps at SS and hold +2.5 ps at
-FF in the final reports, and a layout picture equal byte for byte to
-runs/route.png. On that block a `signoff run signoff/c2c_gateway.toml -j 10
---record` by hand in run 15 ended in **SIGNOFF PASS** (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable),
-setup +2.3 ps at SS, hold +2.2 ps at FF, 64 minutes, 17.3 GB (record 15,
-section 3; runs/signoff.csv). That run was not made by one `make signoff`
-at one commit, and it predates the [[rebuilt]] entries of the base's
-views, which run 16 built and which are committed under views/.
+The base block is closed, and both revisions are laid out on it; the
+release is **not signed off** and release 1.0 is not made, because no
+single `make signoff` from an empty build folder at one commit has yet
+run the base and both revisions.
 
-Neither revision has a signed-off layout, so the release is **not signed
-off** and release 1.0 is not made. The reserve patch was rewritten so
-that its flag compares F + R with 16 + accept from registers (commit
-56bda06): the flag's data input went from -179 ps to +197 ps on
-placement estimates. On run 16's final block it routed clean and read
--130.7 ps on 150 endpoints from u_link_rx.request_class through the
-class gate, and its first ECO round stopped with RSZ-0074 on a base
-path that the patch does not reach. The rounds are now held to the
-patch's own paths (commit 6d41924), and the second attempt stopped with
-the same error; the repair also failed to rebuffer the patch's own
-critical nets there (RSZ-0075), so the cause lies in the revision's
-database and is open (record 16, section 3). The orphan patch
-simulates equal to its patched RTL and reads +57.6 ps through its new
-cells on placement estimates; it has not yet been laid out on run 16.
+- Base: run 16 (record 16) took the RTL frozen at b25abf3 through `make
+  finish NUM_CORES=12` from an empty build folder in a clean clone of
+  7f0cbc8, with no swap file, in 3 h 25 min (largest process 28.5 GB,
+  detailed route 27.8 GB, ECO routes 25.3 GB), and reproduced run 15's
+  final block exactly (setup +2.3 ps at SS, hold +2.5 ps at FF in the
+  final reports; runs/route.png equal byte for byte). On that block a
+  `signoff run signoff/c2c_gateway.toml -j 10 --record` by hand in run 15
+  ended in **SIGNOFF PASS** (28 checks passed), setup +2.3 ps at SS,
+  hold +2.2 ps at FF (record 15, section 3). Its [[rebuilt]] entries came
+  later, and `signoff run --only rebuilt` passes them on run 16.
+- Orphan revision: laid out on run 16's block by make's recipe (20
+  gates and 2 flops, one ECO round, 47 minutes, largest process
+  26.2 GB), and its sign-off run by hand ended in **SIGNOFF PASS** (30
+  checks passed): setup +6.4 ps at SS, hold +2.2 ps at FF, 22 cells added
+  and 0 moved (record 16, sections 5 and 7).
+- Reserve revision: laid out again on run 16's block after its first
+  sign-off run failed equiv and gatesim on a wrong freed term (28 gates
+  and 1 flop, one ECO round, 50 minutes, largest process 26.5 GB), and
+  its sign-off run by hand ended in **SIGNOFF PASS** (30 checks passed):
+  setup +0.04 ps at SS, hold +2.2 ps at FF, 32 cells added and 4 moved
+  (record 16, sections 6, 8 and 9).
+
+The revisions' ECO rounds repair with Steiner trees (flow/eco/round.tcl),
+since OpenROAD's repair of a routed block built its buffer trees from
+global routes that a session from the database does not hold and stopped
+with RSZ-0074 (record 16, section 4). The patch search and check use
+biases so that registers that are never zero at random do not hide the
+terms that read them (record 16, section 6).
 
 The table's figures are from run 15 (commit 13942cf, equal to run 16 at
 7f0cbc8) where they name it, from run 14 at commit 91a03b6 and run 12 at
-commit 4522159 otherwise.
+commit 4522159 otherwise; the ECO row is from the revisions' sign-off
+runs of record 16 (orphan at d710439, reserve at 5cc91b0).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -70,9 +75,9 @@ commit 4522159 otherwise.
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 12 |
 | Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,454 placed cells at INGRESS_DEPTH 6, 1.005 times the plan; 103,320 final with the tree and 7,195 hold cells | `make placed-cells`, run 14 |
 | Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 on run 14's final netlist | `make bench`, run 14 |
-| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points resting on its random runs, each a flop without reset that only loads 0, with its reason in the plan (section 10.3) | runs 14 and 15 |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points resting on its random runs, each a flop without reset that only loads 0, with its reason in the plan (section 10.3); the orphan's rtl check leaves exactly those 26 (of 95,537) to random runs | runs 14 and 15; record 16 |
 | Four-state reset | no control output unknown after either reset | failed in run 14 because its bench never set CTRL.ENABLE and saw no link credit; with ENABLE set, 17 control outputs known in 3 runs on the RTL (12b16de) | `make four-state-sim` |
-| ECOs | reserve and orphan, 150 cells added, 300 moved | specification, patched RTL and benches (design, bench, coverage and mutants pass for both); on run 16's final block the reserve patch adds 32 gates and 1 flop (estimate 80 and 2) and routes clean at -130.7 ps before its rounds; the orphan patch adds 20 gates and 2 flops (estimate 40 and 1) on run 16's global-route database; neither revision is signed off | eco/, flow/eco, records 15 and 16 |
+| ECOs | reserve and orphan, 150 cells added, 300 moved; patch estimates 80 gates and 2 flops, and 40 gates and 1 flop | reserve: 28 gates and 1 flop by its patch, 3 buffers and 19 resized cells in its one ECO round; sign-off 32 added, 4 moved, setup +0.04 ps, hold +2.2 ps, SIGNOFF PASS. Orphan: 20 gates and 2 flops, 3 cells swapped to a faster threshold voltage in its round; sign-off 22 added, 0 moved, setup +6.4 ps, hold +2.2 ps, SIGNOFF PASS | record 16 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
@@ -122,7 +127,9 @@ clone of 8de7750 with an empty HOME in 2,049 seconds (34 minutes, 4
 passed, 0 failed, nothing else running), and again in a fresh clone of
 42ea215 in 1,990 seconds (33 minutes, 4 passed, 0 failed). On the
 machine of run 16 it passed in a fresh clone of 9efea4f with an empty
-HOME in 1,483 seconds (25 minutes, 4 passed, 0 failed).
+HOME in 1,483 seconds (25 minutes, 4 passed, 0 failed), and in a fresh
+clone of c9e669e with an empty HOME in 1,750 seconds (29 minutes, 4
+passed, 0 failed) beside a sign-off run.
 
 ## Documents
 
@@ -153,17 +160,32 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Sign-off: run 14 ended in SIGNOFF FAIL on its stale slack pending row
-  alone, now removed. Run 15 (commit 13942cf) routed the base with 0
-  violations; its routed block read -35.6 ps on 5 endpoints, outputs of
-  link_tx_data first, and its ECO stage (make finish, resumed) closed
-  them in two rounds to +2.3 ps setup and +2.5 ps hold (record 15).
-  A sign-off run by hand on that block ended in SIGNOFF PASS (setup
-  +2.3 ps at SS, hold +2.2 ps at FF); it still has to come from one
-  make signoff at one commit, with both revisions. No
-  run has yet gone through make signoff with the base and both revisions.
-  The whole run spans more than one working session, resuming from its
-  saved stages.
+- Release: no `make signoff` from an empty build folder at one commit has
+  run the base and both revisions. By the stage times of run 16 and
+  record 16 it takes about 8 hours (base 3.4 h, each revision about an
+  hour from its synthesis, views, and three sign-off runs of 42 to 64
+  minutes, run one after the other since one run's largest process
+  reaches 23 GB), longer than a working session, so it can only end by
+  resuming a build folder that survives between sessions. The
+  base's sign-off verdict is run 15's by hand; the revisions' are the
+  hand runs of record 16.
+- The base's ECO stage still builds buffer trees from global routes
+  (flow/tcl/eco.tcl), which a session from a routed database does not
+  hold: its rounds in runs 15 and 16 repaired by resizing, with two
+  RSZ-0075 warnings, and closed. The revisions' rounds use Steiner trees
+  (flow/eco/round.tcl, driven by flow/eco/rounds.sh, which differs from
+  flow/eco_rounds.sh in the round script alone). The base takes the same
+  round when it is next laid out; until then the two drivers stand side
+  by side, so that the base's stage key holds run 16's routed block.
+- The patch search and check rest on random vectors with biases. The
+  reserve's first layout passed the check with a wrong freed term and a
+  grant mask that missed the class 1 waits; sign-off's equiv and gatesim
+  caught the first, and the biased check the second (record 16, section
+  6). The biases now set the registers found that way; other rare terms
+  would still be left to sign-off.
+- The orphan revision's layout and sign-off were made at the stage keys
+  of commit d710439; the later change to the patch check's code re-keys
+  its stages, so the next make lays it out again.
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
   146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
   shares between logic and the next flop's scan input, and the logic
@@ -175,35 +197,10 @@ reason from a report, a review or a failing test.
   global-route estimate on average and 7.5 ps or more worse on a tenth of
   the worst endpoints; the pre-route margin stays at 5 ps and the tail is
   left to the ECO stage.
-- Memory: run 14's detailed route peaked at 28.1 GB and its two ECO
-  routes at 26.0 and 25.5 GB by the router's count, with no swap. The
-  revisions' routes are not yet measured. The M1 to M2 rail vias are
-  unchanged.
-- ECO revisions: the patches are scripts (flow/eco, eco/REVISION). The
-  reserve flag's data input is closed by the new compare (+197 ps on
-  placement estimates, commit 56bda06), but the class of a request
-  arrives late at the allocator: on run 16's final block the routed
-  patch read -130.7 ps on 150 endpoints, all from u_link_rx.request_class,
-  and the revision's ECO rounds must close them. Their first round
-  stopped with RSZ-0074 while rebuffering a base path outside the patch;
-  the rounds are now held to the patch's paths (commit 6d41924), and the
-  second attempt stopped with the same error and failed rebuffers of the
-  patch's own nets (RSZ-0075); the cause is open (record 16). The orphan revision has not been
-  laid out on run 16. Neither revision has gone through sign-off, and
-  the revisions' route memory on run 16 is 26.0 GB for the reserve patch.
-- Views: `make views` wrote the base's views from run 16's final block,
-  and its abstract and SS and FF models are committed under views/ with
-  [[rebuilt]] entries in signoff/c2c_gateway.toml. The revisions' views
-  and their entries wait for their layouts.
-- The rtl check leaves 26 points to its random runs; each is a flop
-  without reset that only loads 0, listed with its reason in the plan
-  (section 10.3), found by a constant search on the synthesized netlist
-  that matched the check on three synthesized extracts. The list is still
-  to be compared with points.txt of the next whole sign-off run.
-- A whole `make signoff` (base from an empty build folder, both
-  revisions, views and three sign-off runs) takes about 8 hours by the
-  stage times of runs 15 and 16, longer than one working session, so it
-  can only finish by resuming from its saved stages.
+- Memory: run 16's detailed route peaked at 27.8 GB and its ECO routes
+  at 25.3 GB by the router's count, with no swap; the revisions' routes
+  at 25.4 to 25.6 GB, and a sign-off run's largest process at 20.9 and 22.7 GB
+  (record 16). The M1 to M2 rail vias are unchanged.
 - Margins are thin (run 14's sign-off, record 14): hold +4.8 ps at FF
   (a scan input), port skew 45.0 ps against 47.15 ps at SS, the worst
   data slew 317.4 ps against 320 ps at SS and the worst clock pin slew
@@ -212,7 +209,7 @@ reason from a report, a review or a failing test.
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI takes 25 to 41 minutes (fresh clones of 8de7750, 42ea215 and
-  9efea4f; CI's run at 13942cf) against the 20-minute aim, most of it in synthesis and
+- CI takes 25 to 41 minutes (fresh clones of 8de7750, 42ea215,
+  9efea4f and c9e669e; CI's run at 13942cf) against the 20-minute aim, most of it in synthesis and
   placement for the early sign-off run and the floorplan check on the
   placed database, which are kept.
