@@ -201,6 +201,10 @@ reason from a report, a review or a failing test.
   at 25.3 GB by the router's count, with no swap; the revisions' routes
   at 25.4 to 25.6 GB, and a sign-off run's largest process at 20.9 and 22.7 GB
   (record 16). The M1 to M2 rail vias are unchanged.
+- The reserve revision meets setup by +0.04 ps at SS (u_link_rx.rsp_flit[9]
+  to u_snp_path.txrsp_flit[6], a base path that its ECO round's resizing
+  reached; +2.3 ps in the base), and every block holds hold by +2.2 ps
+  at FF (record 16).
 - Margins are thin (run 14's sign-off, record 14): hold +4.8 ps at FF
   (a scan input), port skew 45.0 ps against 47.15 ps at SS, the worst
   data slew 317.4 ps against 320 ps at SS and the worst clock pin slew
