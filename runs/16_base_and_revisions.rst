@@ -342,3 +342,40 @@ Both revisions are therefore signed off by hand on run 16's block, and
 the base by run 15's run by hand on the same block. None of the three
 verdicts comes from one make signoff at one commit, which release 1.0
 still needs.
+
+10 Final reports of the revisions
+=================================
+
+Worst clk_core paths of each revision's final report in the functional
+mode (make's final steps, flow/tcl/final_report.tcl), slack in ps; the
+sign-off runs of sections 7 and 9 read the same worst figures::
+
+   reserve, setup, SS
+   u_link_rx.rsp_flit[9]           -> u_snp_path.txrsp_flit[6]/D                 0.04
+   u_ob.fetch_check_entry[1]       -> u_ob.out_receipt_pending/D                 2.30
+   u_tracker.group_b[0]            -> u_rsp_restore g_entry[1] clock gate ENA    5.90
+   u_link_tx.link_tx_data[244]     -> link_tx_data[244] (output)                 6.35
+   u_tracker.alloc_q_word_b[26]    -> u_completion.parts[67][4]/D                6.63
+   reserve, hold, FF
+   u_mesh_tx.u_req.port_data[39]   -> u_resend.g_slot[0].flit_value[39]/D        2.51
+   u_mesh_rx.u_snp.input_data[96]  -> u_snp.u_queue.g_entry[2].entry_data[96]    4.86
+   u_mesh_rx.u_snp.input_data[11]  -> u_snp.u_queue.g_entry[2].entry_data[11]    4.89
+   u_rsp_restore.stage_flit[57]    -> u_queue.g_entry[0].entry_data[57]/D        5.06
+   u_link_rx.input_data[496]       -> u_queue.g_entry[2].entry_data[379]/SI      5.12
+   orphan, setup, SS
+   u_ob.head[36]                   -> u_ob.out_header[32]/D                      6.42
+   u_link_rx.rsp_flit[9]           -> u_snp_path.txrsp_flit[6]/D                 6.77
+   u_tracker.alloc_q_word_b[26]    -> u_completion.parts[67][4]/D                6.85
+   u_link_tx.link_tx_data[244]     -> link_tx_data[244] (output)                 7.09
+   u_apb_core_port.access_address[2] -> u_csr.irq_enable[6]/D                    7.47
+   orphan, hold, FF
+   u_mesh_tx.u_req.port_data[39]   -> u_resend.g_slot[0].flit_value[39]/D        2.52
+   u_rsp_restore.stage_flit[57]    -> u_queue.g_entry[0].entry_data[57]/D        4.83
+   mesh_rxdat_flit[284] (input)    -> u_mesh_rx.u_dat.input_data[284]/D          5.12
+   u_link_rx.input_data[496]       -> u_queue.g_entry[2].entry_data[379]/SI      5.12
+   u_dat_restore.stage_flit[295]   -> u_ob.g_macro[3] macro wdata_in[9]          5.13
+
+runs/route_reserve.png and runs/route_orphan.png are the revisions'
+final blocks, drawn by their final steps; they differ from the base's
+runs/route.png only in a few cells and wires around the allocator and
+the CSR block.
