@@ -376,6 +376,5 @@ sign-off runs of sections 7 and 9 read the same worst figures::
    u_dat_restore.stage_flit[295]   -> u_ob.g_macro[3] macro wdata_in[9]          5.13
 
 runs/route_reserve.png and runs/route_orphan.png are the revisions'
-final blocks, drawn by their final steps; they differ from the base's
-runs/route.png only in a few cells and wires around the allocator and
-the CSR block.
+final blocks, drawn by their final steps (each differs from the base's
+runs/route.png as a file; the drawings were not compared by eye).
