@@ -43,7 +43,7 @@ eco_key   = $(call digest,eco/$(1)/rtl.patch eco/$(1)/patch.tcl eco/$(1)/signals
 
 # The rounds and final steps have a key of their own, so that a change to
 # the revision's round script leaves the patch and its route standing
-ECO_ROUND_SCRIPTS := flow/eco/round.tcl flow/eco/rounds.sh
+ECO_ROUND_SCRIPTS := flow/eco/round.tcl flow/eco_rounds.sh
 eco_finish_key = $(call digest,$(ECO_ROUND_SCRIPTS),$(call eco_key,$(1)) $(ECO_ROUNDS))
 eco_stamp = $(ECO_DIR)/$(1)/flow/stamps/$(2).$(if $(filter finish,$(2)),$(call eco_finish_key,$(1)),$(call eco_key,$(1)))
 
@@ -91,7 +91,7 @@ $(call eco_stamp,$(1),route): | $(call eco_stamp,$(1),patch)
 
 $(call eco_stamp,$(1),finish): | $(call eco_stamp,$(1),route)
 	rm -f $(ECO_DIR)/$(1)/flow/stamps/finish.*
-	bash flow/eco/rounds.sh $(ECO_DIR)/$(1)/flow $(ECO_ROUNDS) $(NUM_CORES)
+	bash flow/eco_rounds.sh $(ECO_DIR)/$(1)/flow $(ECO_ROUNDS) $(NUM_CORES) flow/eco/round.tcl
 	$(call finish_steps,$(ECO_DIR)/$(1)/flow)
 	touch $$@
 endef

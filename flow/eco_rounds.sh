@@ -3,21 +3,23 @@
 # eco_rounds.sh     ECO rounds on a routed block
 # ============================================================================
 
-# Usage: eco_rounds.sh FLOW_DIR ROUNDS THREADS
+# Usage: eco_rounds.sh FLOW_DIR ROUNDS THREADS [ROUND_SCRIPT]
 #
 # Each round repairs the previous round's routed result, since rerouted nets
 # can leave new slew or timing misses, and stops when the repair finds no
 # miss. The route of a round runs in a session of its own, and when the
 # router stops for a pin without an access point (DRT-1231) the pins are
 # listed and the route runs again with their nets' wires taken off, five
-# times at most.
+# times at most. The revisions give their own round script
+# (flow/eco/round.tcl), whose repair builds Steiner trees.
 set -eo pipefail
 
 export FLOW_DIR=$1
 rounds=$2
 threads=$3
+round_script=${4:-flow/tcl/eco.tcl}
 openroad_run() {
-  openroad -no_init -no_splash -exit -threads "$threads" -log "$FLOW_DIR/logs/$1.log" "flow/tcl/$1.tcl"
+  openroad -no_init -no_splash -exit -threads "$threads" -log "$FLOW_DIR/logs/$1.log" "$2"
 }
 
 mkdir -p "$FLOW_DIR/logs" "$FLOW_DIR/reports"
@@ -26,12 +28,12 @@ for round in $(seq "$rounds"); do
   export ECO_SOURCE=5_3_eco
   [ "$round" -gt 1 ] || ECO_SOURCE=5_2_route
   rm -f "$FLOW_DIR/5_3_eco_repaired.odb" "$FLOW_DIR/reports/eco_free_pins.txt"
-  openroad_run eco
+  openroad_run eco "$round_script"
   cp "$FLOW_DIR/logs/eco.log" "$FLOW_DIR/logs/eco_round_$round.log"
   [ -f "$FLOW_DIR/5_3_eco_repaired.odb" ] || break
 
   for attempt in 1 2 3 4 5; do
-    if openroad_run eco_route; then
+    if openroad_run eco_route flow/tcl/eco_route.tcl; then
       break
     fi
     pins=$(grep -o 'DRT-1231\] Pin [^ ]*' "$FLOW_DIR/logs/eco_route.log" | cut -d' ' -f3 | sort -u || true)

@@ -20,8 +20,8 @@
 # routed check that selects the detailed-route source answers no. Timing
 # before the repair is the extracted block's all the same (eco.tcl reads
 # its SPEF), and only the nets that the repair changes are estimated.
-# The base's ECO stage (flow/tcl/eco.tcl) is unchanged, so that its stage
-# key and run 16's routed base hold.
+# The base's ECO stage keeps flow/tcl/eco.tcl, whose rounds close the base
+# by resizing and repeat run 16's block exactly at a fixed thread count.
 
 rename ::repair_timing ::eco_routed_repair_timing
 proc ::repair_timing {args} {

@@ -173,10 +173,8 @@ reason from a report, a review or a failing test.
   (flow/tcl/eco.tcl), which a session from a routed database does not
   hold: its rounds in runs 15 and 16 repaired by resizing, with two
   RSZ-0075 warnings, and closed. The revisions' rounds use Steiner trees
-  (flow/eco/round.tcl, driven by flow/eco/rounds.sh, which differs from
-  flow/eco_rounds.sh in the round script alone). The base takes the same
-  round when it is next laid out; until then the two drivers stand side
-  by side, so that the base's stage key holds run 16's routed block.
+  (flow/eco/round.tcl, given to flow/eco_rounds.sh as its round script).
+  The base keeps its own round, whose result run 16 repeated exactly.
 - The patch search and check rest on random vectors with biases. The
   reserve's first layout passed the check with a wrong freed term and a
   grant mask that missed the class 1 waits; sign-off's equiv and gatesim
