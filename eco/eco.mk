@@ -33,17 +33,16 @@ $(ECO_DIR)/%/copy.stamp: eco/%/rtl.patch eco/%/tb.patch $(ECO_SOURCES)
 # flow/eco/apply.tcl. The nets that a patch connects to are found by
 # simulating the base's final netlist beside generic netlists of the base
 # and patched RTL, and the patched netlist is simulated against the
-# patched RTL before it is routed. The final steps are the base's own, in
-# the revision's flow folder, and so are the ECO rounds but for their
-# repair, which builds its buffer trees as Steiner trees (flow/eco/round.tcl).
+# patched RTL before it is routed. The ECO rounds and final steps are the
+# base's own, in the revision's flow folder.
 ECO_SCRIPTS := flow/eco/apply.tcl flow/eco/reference.tcl flow/eco/signatures.py
 
 eco_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(1)/design.json"))["files"]))')
 eco_key   = $(call digest,eco/$(1)/rtl.patch eco/$(1)/patch.tcl eco/$(1)/signals.txt $(ECO_SCRIPTS),$(FINISH_KEY) $(SYNTH_KEY))
 
 # The rounds and final steps have a key of their own, so that a change to
-# the revision's round script leaves the patch and its route standing
-ECO_ROUND_SCRIPTS := flow/eco/round.tcl flow/eco_rounds.sh
+# the round script leaves the patch and its route standing
+ECO_ROUND_SCRIPTS := flow/tcl/eco.tcl flow/eco_rounds.sh
 eco_finish_key = $(call digest,$(ECO_ROUND_SCRIPTS),$(call eco_key,$(1)) $(ECO_ROUNDS))
 eco_stamp = $(ECO_DIR)/$(1)/flow/stamps/$(2).$(if $(filter finish,$(2)),$(call eco_finish_key,$(1)),$(call eco_key,$(1)))
 
@@ -91,7 +90,7 @@ $(call eco_stamp,$(1),route): | $(call eco_stamp,$(1),patch)
 
 $(call eco_stamp,$(1),finish): | $(call eco_stamp,$(1),route)
 	rm -f $(ECO_DIR)/$(1)/flow/stamps/finish.*
-	bash flow/eco_rounds.sh $(ECO_DIR)/$(1)/flow $(ECO_ROUNDS) $(NUM_CORES) flow/eco/round.tcl
+	bash flow/eco_rounds.sh $(ECO_DIR)/$(1)/flow $(ECO_ROUNDS) $(NUM_CORES)
 	$(call finish_steps,$(ECO_DIR)/$(1)/flow)
 	touch $$@
 endef

@@ -3,23 +3,21 @@
 # eco_rounds.sh     ECO rounds on a routed block
 # ============================================================================
 
-# Usage: eco_rounds.sh FLOW_DIR ROUNDS THREADS [ROUND_SCRIPT]
+# Usage: eco_rounds.sh FLOW_DIR ROUNDS THREADS
 #
 # Each round repairs the previous round's routed result, since rerouted nets
 # can leave new slew or timing misses, and stops when the repair finds no
 # miss. The route of a round runs in a session of its own, and when the
 # router stops for a pin without an access point (DRT-1231) the pins are
 # listed and the route runs again with their nets' wires taken off, five
-# times at most. The revisions give their own round script
-# (flow/eco/round.tcl), whose repair builds Steiner trees.
+# times at most.
 set -eo pipefail
 
 export FLOW_DIR=$1
 rounds=$2
 threads=$3
-round_script=${4:-flow/tcl/eco.tcl}
 openroad_run() {
-  openroad -no_init -no_splash -exit -threads "$threads" -log "$FLOW_DIR/logs/$1.log" "$2"
+  openroad -no_init -no_splash -exit -threads "$threads" -log "$FLOW_DIR/logs/$1.log" "flow/tcl/$1.tcl"
 }
 
 mkdir -p "$FLOW_DIR/logs" "$FLOW_DIR/reports"
@@ -28,12 +26,12 @@ for round in $(seq "$rounds"); do
   export ECO_SOURCE=5_3_eco
   [ "$round" -gt 1 ] || ECO_SOURCE=5_2_route
   rm -f "$FLOW_DIR/5_3_eco_repaired.odb" "$FLOW_DIR/reports/eco_free_pins.txt"
-  openroad_run eco "$round_script"
+  openroad_run eco
   cp "$FLOW_DIR/logs/eco.log" "$FLOW_DIR/logs/eco_round_$round.log"
   [ -f "$FLOW_DIR/5_3_eco_repaired.odb" ] || break
 
   for attempt in 1 2 3 4 5; do
-    if openroad_run eco_route flow/tcl/eco_route.tcl; then
+    if openroad_run eco_route; then
       break
     fi
     pins=$(grep -o 'DRT-1231\] Pin [^ ]*' "$FLOW_DIR/logs/eco_route.log" | cut -d' ' -f3 | sort -u || true)

@@ -184,6 +184,30 @@ proc net_shapes {} {
   return $shapes
 }
 
+# OpenROAD's repair_timing takes the detailed-route parasitics on a block
+# whose nets all have wires, and builds the tree of each net that it
+# changes from the global router's routes in memory. A session that
+# starts from a routed database holds none, so every rebuffering fails
+# (RSZ-0075), a driver that shares its gcell with a load stops the repair
+# (RSZ-0074), and a changed net is timed with no wire (EST-0027). On run
+# 17's base, pin swaps judged so at +5 ps came out of routing at -3 and
+# -11 ps. The repair therefore estimates the nets that it changes as
+# Steiner trees, while the rest keep their extracted parasitics.
+rename ::repair_timing ::eco_routed_repair_timing
+proc ::repair_timing {args} {
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  try {
+    est::set_parasitics_src placement
+    ::eco_routed_repair_timing {*}$args
+  } finally {
+    rename ::design_is_routed {}
+    rename ::eco_design_is_routed ::design_is_routed
+  }
+}
+
 # Run 09 reached this stage with the repair's route in the same session as
 # the extraction, which had dropped the router's patches: the route's first
 # pass then counted 2.6 million violations and was stopped. The extraction

@@ -169,12 +169,11 @@ reason from a report, a review or a failing test.
   resuming a build folder that survives between sessions. The
   base's sign-off verdict is run 15's by hand; the revisions' are the
   hand runs of record 16.
-- The base's ECO stage still builds buffer trees from global routes
-  (flow/tcl/eco.tcl), which a session from a routed database does not
-  hold: its rounds in runs 15 and 16 repaired by resizing, with two
-  RSZ-0075 warnings, and closed. The revisions' rounds use Steiner trees
-  (flow/eco/round.tcl, given to flow/eco_rounds.sh as its round script).
-  The base keeps its own round, whose result run 16 repeated exactly.
+- The ECO rounds of the base and both revisions now estimate the nets
+  that their repair changes as Steiner trees (flow/tcl/eco.tcl). Before,
+  the base's rounds timed those nets with no wire: on run 17's base its
+  third and fourth rounds' pin swaps, judged at +5 ps, routed at -3.3
+  and -10.5 ps, and that ECO stage was stopped (record 17).
 - The patch search and check rest on random vectors with biases. The
   reserve's first layout passed the check with a wrong freed term and a
   grant mask that missed the class 1 waits; sign-off's equiv and gatesim
