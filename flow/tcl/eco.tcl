@@ -208,6 +208,16 @@ proc ::repair_timing {args} {
   }
 }
 
+# Even so, a changed net's estimate falls short of its route. Run 12's
+# rounds came out 11 to 12 ps below their repair's figure, and on run 17's
+# base each round swapped the pins of the same OA211 (_138983_), behind a
+# buffer with 23 loads, both ways in turn: every swap was judged to reach
+# +5 ps and the routed block alternated between -21 and -4 ps on
+# u_ob.out_receipt_pending. Setup is therefore repaired to 15 ps without
+# pin swaps, and hold keeps the settings' setup margin so that it is not
+# left unrepaired beside thin setup paths.
+set eco_round_setup_margin 15
+
 # Run 09 reached this stage with the repair's route in the same session as
 # the extraction, which had dropped the router's patches: the route's first
 # pass then counted 2.6 million violations and was stopped. The extraction
@@ -224,7 +234,7 @@ if {[llength $found]} {
   global_connect
   puts "ECO: [llength $slow_leaves] clock leaves and [llength $slow_nets] buffered nets split"
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_round_setup_margin -skip_pin_swap
   repair_hold $eco_hold_margin -setup_margin $eco_setup_margin
   detailed_placement
   check_placement -verbose
