@@ -92,7 +92,8 @@ Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
 10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
-14_full_route.rst, 15_base_route.rst, 16_base_and_revisions.rst.
+14_full_route.rst, 15_base_route.rst, 16_base_and_revisions.rst,
+17_release_run.rst.
 The picture runs/place.png is
 from run 15 and runs/route.png from run 15 after its ECO stage, which
 run 16 drew again byte for byte. runs/signoff.csv is generated:

@@ -169,11 +169,16 @@ reason from a report, a review or a failing test.
   resuming a build folder that survives between sessions. The
   base's sign-off verdict is run 15's by hand; the revisions' are the
   hand runs of record 16.
-- The ECO rounds of the base and both revisions now estimate the nets
-  that their repair changes as Steiner trees (flow/tcl/eco.tcl). Before,
-  the base's rounds timed those nets with no wire: on run 17's base its
-  third and fourth rounds' pin swaps, judged at +5 ps, routed at -3.3
-  and -10.5 ps, and that ECO stage was stopped (record 17).
+- The ECO rounds of the base and both revisions estimate the nets that
+  their repair changes as Steiner trees, and repair setup to 15 ps without
+  pin swaps (flow/tcl/eco.tcl). Run 17's base rounds had swapped one
+  gate's pins both ways in turn, each judged at +5 ps and routed at -21
+  to -3 ps. At c1b9a39 the base closed in two rounds (setup +15.1 ps,
+  hold +1.6 ps at FF in the final reports) and the reserve revision in
+  one (+14.7 ps, +1.2 ps); the orphan's layout, the views and the three
+  sign-off runs are still to run (record 17).
+- The flow does not repeat across machines: run 17's legalization turned
+  one cell fewer than run 16's at the same keys (record 17).
 - The patch search and check rest on random vectors with biases. The
   reserve's first layout passed the check with a wrong freed term and a
   grant mask that missed the class 1 waits; sign-off's equiv and gatesim
