@@ -127,6 +127,27 @@ final reports read setup +14.7 ps at SS and hold +1.2 ps at FF, with
 its route had not started when make was stopped, so that no run was
 left running at the end of the working session.
 
+Worst clk_core paths of the final reports in the functional mode (make's
+final steps), slack in ps::
+
+   base, setup, SS
+   u_ib.in_use[4]                  -> u_ib.data_event_high[2]/D                 15.07
+   u_ob.head[36]                   -> u_ob.out_header[32]/D                     15.69
+   u_ib.snoop_free_pointer[1]      -> u_ib.g_snoop_side[5] clock gate ENA       15.87
+   base, hold, FF
+   u_mesh_rx.u_snp.input_data[55]  -> u_snp.u_queue.pop_data[55]/D              1.58
+   u_mesh_rx.u_dat.input_data[204] -> u_dat.u_queue.g_entry[3].entry_data[204]  3.30
+   reserve, setup, SS
+   u_tracker.u_copy_b macro rdata_out[26] -> u_rsp_restore g_entry[1] clock gate ENA  14.73
+   u_ib.in_use[4]                  -> u_ib.data_event_high[2]/D                 15.05
+   reserve, hold, FF
+   u_mesh_rx.u_snp.input_data[55]  -> u_snp.u_queue.pop_data[55]/D              1.21
+   u_mesh_rx.u_dat.input_data[204] -> u_dat.u_queue.g_entry[3].entry_data[204]  3.12
+
+runs/route_17.png is the base's final block of run 17, drawn by its
+final steps. It was looked at once: macros and routing as in
+runs/route.png, with no visible gap or overflow.
+
 5 Not yet run
 =============
 

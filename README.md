@@ -16,6 +16,8 @@ channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn b
 
 ## Status
 
+Run 17, the release run, is under way (record 17). It was started from an empty build folder at d94adb6 and continued at c1b9a39 after two fixes to the ECO stage. The base and the reserve revision have their final blocks (flow reports: base setup +15.1 ps and hold +1.6 ps, reserve +14.7 ps and +1.2 ps; runs/route_17.png). The orphan revision, the views and all three sign-off runs have not yet run. The verdicts below come from runs 15 and 16.
+
 The base block is closed, and both revisions are laid out on it; the
 release is **not signed off** and release 1.0 is not made, because no
 single `make signoff` from an empty build folder at one commit has yet
