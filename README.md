@@ -131,7 +131,9 @@ passed, 0 failed, nothing else running), and again in a fresh clone of
 machine of run 16 it passed in a fresh clone of 9efea4f with an empty
 HOME in 1,483 seconds (25 minutes, 4 passed, 0 failed), and in a fresh
 clone of c9e669e with an empty HOME in 1,750 seconds (29 minutes, 4
-passed, 0 failed) beside a sign-off run.
+passed, 0 failed) beside a sign-off run. On run 17's machine it passed in a fresh clone of f66f681 with an
+empty HOME in 1,129 seconds (19 minutes, 4 passed, 0 failed, nothing
+else running).
 
 ## Documents
 
@@ -217,7 +219,7 @@ reason from a report, a review or a failing test.
   (plan); the top's real straps are not known.
 - DR-22: a home node that sends PCrdGrant ahead of its RetryAck is not
   supported, and the specification requires the order.
-- CI takes 25 to 41 minutes (fresh clones of 8de7750, 42ea215,
-  9efea4f and c9e669e; CI's run at 13942cf) against the 20-minute aim, most of it in synthesis and
-  placement for the early sign-off run and the floorplan check on the
-  placed database, which are kept.
+- CI took 25 to 41 minutes on earlier machines (fresh clones of 8de7750,
+  42ea215, 9efea4f and c9e669e; CI's run at 13942cf), and 19 minutes in a
+  fresh clone of f66f681 on an idle machine. The 20-minute aim is met only
+  when nothing else runs.
