@@ -45,9 +45,11 @@ module c2c_apb_bridge (
   logic core_ready_sync;
   logic irq_sync;
 
-  logic start;
-  logic complete;
-  logic refuse;
+  logic       start;
+  logic       complete;
+  logic       refuse;
+  logic       core_lost;
+  logic [1:0] request_history;
 
   // --------------------------------------------------------------------------
   // Synchronizers from the core domain
@@ -104,23 +106,31 @@ module c2c_apb_bridge (
   // Four-phase handshake and completion
   // --------------------------------------------------------------------------
   // A new request waits until the acknowledge of the previous one has fallen.
-  // While the core is not ready, a transfer is refused with PSLVERR, and one
-  // already requested is aborted the same way.
-  assign start    = access_phase && !request && !acknowledge_sync && core_ready_sync;
-  assign complete = request && acknowledge_sync;
-  assign refuse   = access_phase && !acknowledge_sync && !core_ready_sync;
+  // While the core is not ready, a transfer is refused with PSLVERR.
+  assign start     = access_phase && !request && !acknowledge_sync && core_ready_sync;
+  assign complete  = request && acknowledge_sync;
+  assign core_lost = !acknowledge_sync && !core_ready_sync;
+
+  // A raised request is aborted only on a core_ready sample taken a cycle
+  // after it rose, once it has been high for two cycles. An older sample can
+  // predate the end of a core reset, after which the core takes the request
+  // and performs the access. A core that leaves reset after the request
+  // rose never takes it, and its core_ready stays low until the abort.
+  assign refuse    = access_phase && core_lost && (!request || request_history[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request     <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
-      apb_irq     <= 1'b0;
+      request         <= 1'b0;
+      request_history <= 2'b00;
+      apb_pready      <= 1'b0;
+      apb_pslverr     <= 1'b0;
+      apb_prdata      <= '0;
+      apb_irq         <= 1'b0;
     end else begin
-      request    <= start || (request && !acknowledge_sync && core_ready_sync);
-      apb_pready <= complete || refuse;
-      apb_irq    <= irq_sync;
+      request         <= start || (request && !acknowledge_sync && !(core_lost && request_history[1]));
+      request_history <= {request_history[0], request};
+      apb_pready      <= complete || refuse;
+      apb_irq         <= irq_sync;
 
       if (complete) begin
         apb_pslverr <= core_error;

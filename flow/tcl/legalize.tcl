@@ -14,8 +14,8 @@ set_dont_use $dont_use_cells
 # Constraint coverage
 # ----------------------------------------------------------------------------
 
-# The reset inputs carry a maximum delay and no input delay, so that check
-# is left to the sign-off constraint checks.
+# Missing input delays are left to the sign-off constraint checks, so that
+# check is not asked for here.
 if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_output_delay \
       -loops -generated_clocks]} {
   error "check_setup found unconstrained or unclocked logic"

@@ -103,7 +103,7 @@ if {[llength $unplaced]} {
 # ----------------------------------------------------------------------------
 
 # Routing obstructions over the full height keep a third of the M7 tracks
-# free for the top. They also appear as obstructions in the abstract.
+# free for the top. The abstract leaves these bands open.
 set m7 [$tech findLayer M7]
 set bands [expr {round($die_width / $m7_band_pitch)}]
 for {set band 0} {$band < $bands} {incr band} {
