@@ -267,7 +267,7 @@ signoff: | $(call stamp,finish) $(foreach revision,$(ECO_REVISIONS),$(call eco_s
 	  || { echo "FAIL  views, see $(SIGNOFF_DIR)/checks/views.log"; touch $(SIGNOFF_DIR)/checks/views.failed; }
 	{ failed=0; make --no-print-directory own-checks || failed=1; \
 	  for revision in $(ECO_REVISIONS); do \
-	    make --no-print-directory revision-checks FLOW_DIR=$(ECO_DIR)/$$revision/flow CHECK_OUT=build/check/$$revision \
+	    make --no-print-directory revision-checks REVISION=$$revision FLOW_DIR=$(ECO_DIR)/$$revision/flow CHECK_OUT=build/check/$$revision \
 	      LAYOUT_FLOORPLAN=$(FLOW_DIR)/2_1_floorplan.odb || failed=1; \
 	  done; exit $$failed; } > $(SIGNOFF_DIR)/checks/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \

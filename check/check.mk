@@ -36,8 +36,9 @@ own-checks:
 	echo "PASS  own checks: $(OWN_CHECKS)"
 
 # A revision's folder holds the final block alone, so the checks of the
-# placed database are left to the base
-REVISION_CHECKS = scan-shift-sim layout-check clock-arrival
+# placed database are left to the base. Its four-state simulation reads
+# the revision's patched RTL, named by REVISION.
+REVISION_CHECKS = scan-shift-sim four-state-sim layout-check clock-arrival
 
 revision-checks:
 	@failed=""; \
@@ -51,9 +52,12 @@ scan-shift-sim:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; CHECK_DB=$(SCAN_DB) bash check/scan_shift_sim.sh | tee $(CHECK_OUT)/scan_shift_sim.log
 
+REVISION ?=
+FOUR_STATE_DESIGN = $(if $(REVISION),eco/$(REVISION)/design.json,design.json)
+
 four-state-sim:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; bash check/four_state_sim.sh | tee $(CHECK_OUT)/four_state_sim.log
+	set -o pipefail; FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) bash check/four_state_sim.sh | tee $(CHECK_OUT)/four_state_sim.log
 
 layout-check:
 	@mkdir -p $(CHECK_OUT)

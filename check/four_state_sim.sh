@@ -7,8 +7,20 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${CHECK_OUT:-build/check}/four_state
-rtl=${FOUR_STATE_RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+design=${FOUR_STATE_DESIGN:-design.json}
+rtl=${FOUR_STATE_RTL:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")}
 mkdir -p "$out"
+if [ -z "$rtl" ]; then
+  echo "FAIL  four_state_sim: no RTL files in $design"
+  exit 1
+fi
+for file in $rtl; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL  four_state_sim: $file of $design is missing"
+    exit 1
+  fi
+done
+echo "four_state_sim: RTL of $design"
 
 # ----------------------------------------------------------------------------
 # Build
