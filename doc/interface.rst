@@ -593,17 +593,17 @@ write-backs and evictions and class 1 for the rest.
 
 While a retried request is counted, F > R + 1, LF > R + 1 and one of the
 4 slots of the resend store is neither reserved nor in use, the gateway
-grants
-one P-credit per cycle: a PCrdGrant on the link with SrcID CTRL.LINK_ID,
-TgtID 0, TxnID 0 and PCrdType 0 if a class 0 request is counted, else 1.
-The count of that class falls by one, R rises by one and one free slot
-of the resend store is reserved. The margin of one lets a request be
-accepted in the same cycle as a grant without taking the entry or line
-that the grant promises. F >= R therefore holds at all times, apart from
-the home-retried writes of section 7.2, and LF is never below the number
-of P-credits that the remote side will use for writes. LF may fall below
-R, because a home node's RetryAck for a read or dataless request raises R
-and frees no line.
+grants one P-credit per cycle: a PCrdGrant on the link with SrcID
+CTRL.LINK_ID, TgtID 0, TxnID 0 and PCrdType 0 if a class 0 request is
+counted, else 1. Other fields are 0. The count of that class falls by
+one, R rises by one and one free slot of the resend store is reserved.
+The margin of one lets a request be accepted in the same cycle as a grant
+without taking the entry or line that the grant promises. F >= R
+therefore holds at all times, apart from the home-retried writes of
+section 7.2, and LF is never below the number of P-credits that the
+remote side will use for writes. LF may fall below R, because a home
+node's RetryAck for a read or dataless request raises R and frees no
+line.
 
 A slot stays reserved or in use until its entry is freed, so the gateway
 has at most 4 of its own P-credits and resent requests outstanding.
@@ -710,13 +710,15 @@ CompData and DataSepResp on RXDAT to an allocated read entry are restored
 and sent on the link: TgtID becomes the request's SrcID, TxnID the
 request's TxnID, SrcID NODE_MAP[SrcID], HomeNID NODE_MAP[HomeNID] and BE
 all ones. Every other field is unchanged. While CTRL.ENABLE is 0 every
-flit on RXDAT is dropped and sets ERR_STATUS.STALE (section 2.4). Data to
-an unallocated entry is dropped, and any other opcode, or data to an entry of another kind, is
-dropped and sets ERR_STATUS.MESH_OP. Read data leaves on the link in the
-order in which it arrived on RXDAT. The data of a read with Order not 0
-and ExpCompAck 1 waits in ob until its ReadReceipt has been restored, so
-that the entry is always freed by a placement on the link, after the
-ReadReceipt, which the requester needs before the data.
+flit on RXDAT is dropped and sets ERR_STATUS.STALE (section 2.4). A flit
+on RXDAT whose TxnID bits 11 to 8 are not 0 or whose entry is not
+allocated is dropped without a flag (ORPHAN in the orphan revision,
+section 11.2). Any other opcode, or data to an allocated entry of another
+kind, is dropped and sets ERR_STATUS.MESH_OP. Read data leaves on the
+link in the order in which it arrived on RXDAT. The data of a read with
+Order not 0 and ExpCompAck 1 waits in ob until its ReadReceipt has been
+restored, so that the entry is always freed by a placement on the link.
+The ReadReceipt and the data may leave in either order.
 
 7.6 Write data
 --------------
@@ -733,7 +735,9 @@ TgtID and TxnID set to the kept target and DBID, SrcID CTRL.NODE_ID,
 HomeNID 0 and DBID 0. Every other field is as received. Lines whose data
 is complete take turns on TXDAT in round robin by line index, and snoop
 data beats may come between the two beats of one line, but beats of
-another write line may not.
+another write line may not. Each line is chosen among the complete lines
+in the cycle after the last beat of the line two ahead of it is loaded
+for TXDAT, or in the cycle after it is complete if no line is waiting.
 
 If the home node answers a non-copy-back write with a RetryAck that is
 sent on the link, the write's data still arrives from the link and is
@@ -808,10 +812,11 @@ Snoop response data from the link (SnpRespData, SnpRespDataPtl,
 SnpRespDataFwded in a DAT slot) is kept in one of 16 beat buffers (the
 eight lines of the inbound buffer kept for it) and sent on TXDAT with TgtID
 turned back into a mesh node ID and SrcID CTRL.NODE_ID. Each beat is sent
-on its own, ahead of any write data, in the order of arrival. Snoop data
-therefore drains on the mesh's TXDAT credits and never waits for write
-data or for the link. When all 16 beat buffers are full, the DAT flit
-waits in the receive queue.
+on its own, ahead of any write data, in the order of arrival, so snoop
+data drains on the mesh's TXDAT credits and never waits for the link.
+Priority is decided when a beat is loaded for TXDAT, so a write beat
+already offered leaves first. When all 16 beat buffers are full, the DAT
+flit waits in the receive queue.
 
 Other DAT opcodes from the link are dropped and set ERR_STATUS.LINK_OP.
 
@@ -820,23 +825,26 @@ Other DAT opcodes from the link are dropped and set ERR_STATUS.LINK_OP.
 
 Link containers are filled from four sources: read data, restored
 responses (a home node's PCrdGrant passed on among them), the gateway's
-own responses (DBIDResp, RetryAck, PCrdGrant) and snoops. Each source keeps its own order. When read data is ready, a
-container holds one data flit in slots 0 to 2 and one single-slot flit in
-slot 3, which the single-slot sources take in turns in the order
-restored responses, own responses, snoops, starting with restored
-responses after reset. The turn moves only with containers that carry read
-data. Otherwise it holds up
-to three single-slot flits, one from each source: restored responses in
-slot 0, the gateway's own responses in slot 1 and snoops in slot 2, with
-NONE in a slot whose source has nothing. A container is sent only with a
-link credit.
+own responses (DBIDResp, RetryAck, PCrdGrant) and snoops. Each source
+keeps its own order. When read data is ready, a container holds one data
+flit in slots 0 to 2 and one single-slot flit in slot 3, which the
+single-slot sources take in turns in the order restored responses, own
+responses, snoops, starting with restored responses after reset. Slot 3
+goes to the source whose turn it is, or else to the next source in that
+order that has a flit, and the turn then passes to the source after the
+one served. The turn moves only when slot 3 carries a flit. Without read
+data a container holds up to three single-slot flits, one from each
+source: restored responses in slot 0, the gateway's own responses in
+slot 1 and snoops in slot 2, with NONE in a slot whose source has
+nothing. A container is sent only with a link credit.
 
 7.10 Mesh outputs
 -----------------
 
 TXRSP carries the CompAcks and snoop responses from the link, in the
-order in which they arrived on the link. TXDAT carries snoop response data before write data. Each flit
-leaves only with an L-credit.
+order in which they arrived on the link. TXDAT carries snoop response
+data before write data, as section 7.8 gives. Each flit leaves only with
+an L-credit.
 
 8 Requests that meet
 ====================
@@ -844,62 +852,70 @@ leaves only with an L-credit.
 The outcome where two requests or events meet on one address or resource
 is given below. Where the order is free, a test must accept either.
 
-.. table:: Collisions
+.. list-table:: Collisions
+   :header-rows: 1
+   :widths: 45 55
 
-   ==========================================  ===========================================
-   Case                                        Outcome
-   ==========================================  ===========================================
-   two requests in one container               accepted in slot order, leave TXREQ in order
-   requests to one address                     sent on TXREQ in link order, a request
-                                               sent again from the resend store ahead;
-                                               the home
-                                               node orders them
-   request near a full tracker                 accepted or retried, free (section 7.2)
-   which free entry or line is used            free
-   response and data for one entry in one       both applied, entry freed once
-   cycle
-   DataSepResp ahead of, behind or with          entry freed after the last
-   RespSepData
-   DBIDResp before or after the write data     data sent when both are in
-   CompDBIDResp before the write data          entry freed only after the data leaves
-   RetryAck from a home node on a write        non-copy-back: data dropped on arrival,
-                                               entry freed after; copy-back: entry freed
-                                               at once; resend slot: kept, data waits
-   home RetryAck and PCrdGrant for a request   grant taken by the slot, request sent
-   in a resend slot                            again with AllowRetry 0
-   home PCrdGrant ahead of its RetryAck        not supported (section 7.3)
-   copy-back write and a snoop to its line     data sent after the home node's DBIDResp,
-                                               in the state the requester then holds
-   gateway DBIDResp and restored Comp of one   order on the link free
-   write
-   gateway DBIDResp and home RetryAck of one   DBIDResp first
-   write
-   RespSepData and a snoop to the same line    RespSepData first when the home node
-                                               waits for CompAck
-   responses, data and snoops on the link      each source in order, between sources free
-   snoop and completion for one line           the snoop follows the requester's CompAck
-                                               when the home node waits for CompAck
-   CompAck and snoop response on TXRSP         link order
-   node map write and a snoop in flight        old or new link-side ID in the snoop; a
-                                               response naming the old ID is dropped
-                                               with MAP_MISS (section 7.1)
-   request accepted in the cycle of a grant    both; the grant keeps its margin
-   RetryAck then PCrdGrant of one home node    the grant is taken by the waiting slot
-   in consecutive cycles
-   CTRL write and a request in flight          old or new NODE_ID or LINK_ID
-   CTRL.ENABLE set and a response or data      dropped with STALE, or handled as
-   flit in the same cycle                      with ENABLE at 1 (section 2.4)
-   class 1 request at 17, 16 or 15 free        judged on the count without the free
-   entries and a free in the same cycle        (reserve revision, section 11.1)
-   class 1 grant and an accepted request at    both; the next class 1 request is retried
-   16 free entries                             (reserve revision)
-   ORPHAN event and a write of 1 to its flag   flag left set (orphan revision)
-   in the same cycle
-   ORPHAN event and another flag's event in    both flags set (orphan revision)
-   the same cycle
-   CTRL.ENABLE set and a flit for no entry in  STALE or ORPHAN, never both (orphan
-   the same cycle                              revision)
-   ==========================================  ===========================================
+   * - Case
+     - Outcome
+   * - two requests in one container
+     - accepted in slot order, leave TXREQ in order
+   * - requests to one address
+     - sent on TXREQ in link order, a request sent again from the resend store ahead; the home node orders them
+   * - request near a full tracker
+     - accepted or retried, free (section 7.2)
+   * - which free entry or line is used
+     - free
+   * - response and data for one entry in one cycle
+     - both applied, entry freed once
+   * - DataSepResp ahead of, behind or with RespSepData
+     - entry freed after the last
+   * - DBIDResp before or after the write data
+     - data sent when both are in
+   * - CompDBIDResp before the write data
+     - entry freed only after the data leaves
+   * - RetryAck from a home node on a write
+     - non-copy-back: data dropped on arrival, entry freed after; copy-back: entry freed at once; resend slot: kept, data waits
+   * - home RetryAck and PCrdGrant for a request in a resend slot
+     - grant taken by the slot, request sent again with AllowRetry 0
+   * - home PCrdGrant ahead of its RetryAck
+     - not supported (section 7.3)
+   * - copy-back write and a snoop to its line
+     - data sent after the home node's DBIDResp, in the state the requester then holds
+   * - gateway DBIDResp and restored Comp of one write
+     - order on the link free
+   * - ReadReceipt and data of one ordered read
+     - order on the link free
+   * - gateway DBIDResp and home RetryAck of one write
+     - DBIDResp first
+   * - RespSepData and a snoop to the same line
+     - RespSepData first when the home node waits for CompAck
+   * - responses, data and snoops on the link
+     - each source in order, between sources free
+   * - snoop and completion for one line
+     - the snoop follows the requester's CompAck when the home node waits for CompAck
+   * - CompAck and snoop response on TXRSP
+     - link order
+   * - node map write and a snoop in flight
+     - old or new link-side ID in the snoop; a response naming the old ID is dropped with MAP_MISS (section 7.1)
+   * - request accepted in the cycle of a grant
+     - both; the grant keeps its margin
+   * - RetryAck then PCrdGrant of one home node in consecutive cycles
+     - the grant is taken by the waiting slot
+   * - CTRL write and a request in flight
+     - old or new NODE_ID or LINK_ID
+   * - CTRL.ENABLE set and a response or data flit in the same cycle
+     - dropped with STALE, or handled as with ENABLE at 1 (section 2.4)
+   * - class 1 request at 17, 16 or 15 free entries and a free in the same cycle
+     - judged on the count without the free (reserve revision, section 11.1)
+   * - class 1 grant and an accepted request at 16 free entries
+     - both; the next class 1 request is retried (reserve revision)
+   * - ORPHAN event and a write of 1 to its flag in the same cycle
+     - flag left set (orphan revision)
+   * - ORPHAN event and another flag's event in the same cycle
+     - both flags set (orphan revision)
+   * - CTRL.ENABLE set and a flit for no entry in the same cycle
+     - STALE or ORPHAN, never both (orphan revision)
 
 9 Registers
 ===========
