@@ -1492,8 +1492,134 @@ task automatic case_enable_set_only();
                          model.count("txreq") - sent));
 endtask
 
+// A clk_apb edge that the next clk_core edge follows by lead, within 0.1 ns
+task automatic apb_edge_before_core(real lead);
+  realtime core_edge;
+  real period;
+  real ahead;
+  int n = 0;
+  period = core_high + core_low;
+  @(posedge clk_core);
+  core_edge = $realtime;
+  do begin
+    @(posedge clk_apb);
+    ahead = period * ($floor(($realtime - core_edge) / period) + 1.0) - ($realtime - core_edge);
+    n++;
+  end while ((ahead < lead - 0.1 || ahead > lead + 0.1) && n < 100);
+  if (n >= 100)
+    model.fail($sformatf("no clk_apb edge found %0.2f ns before a clk_core edge", lead));
+endtask
+
+// A write whose setup phase starts at this clk_apb edge, with rst_core_n
+// falling 0.3 ns after the fall_edges-th clk_core edge and held for
+// hold_cycles. Once the core is out of reset the register must hold the
+// written value after a write without PSLVERR, or its reset value. A write
+// without PSLVERR may also be cleared, but only by a reset that fell after
+// the request could have risen, two clk_apb edges after the setup phase.
+task automatic write_across_reset(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                                  input bit [31:0] reset_value, input bit [31:0] written,
+                                  input int fall_edges, input int hold_cycles);
+  bit [31:0] rdata;
+  bit [31:0] value;
+  bit        refused;
+  bit        error;
+  realtime   setup_at;
+  realtime   fall_at;
+  realtime   done_at;
+  longint    t0;
+  longint    t1;
+  setup_at = $realtime;
+  fall_at = 1.0e9;
+  t0 = cycle;
+  fork
+    begin
+      apb_xfer(1, addr, data, strb, rdata, refused, 0, 1);
+      done_at = $realtime;
+      t1 = cycle;
+      if (core_in_reset && done_at > fall_at + 30.0 && !refused)
+        model.fail($sformatf("APB write to %03h completed without PSLVERR %0.1f ns after rst_core_n fell",
+                             addr, done_at - fall_at));
+    end
+    begin
+      repeat (fall_edges) @(posedge clk_core);
+      #0.3 rst_core_n = 0;
+      fall_at = $realtime;
+      repeat (hold_cycles) @(posedge clk_core);
+      #0.3 rst_core_n = 1;
+    end
+  join
+
+  // Read back once the bridge answers normally again
+  wait (!core_in_reset);
+  while ($realtime < core_release_time + 30.0)
+    @(posedge clk_apb);
+  apb_xfer(0, addr, 0, 0, value, error, 0);
+  if (error) begin
+    model.fail($sformatf("APB read of %03h after a core reset completed with PSLVERR", addr));
+    return;
+  end
+
+  if (value == written && !refused)
+    model.hit("write_done_across_core_reset");
+  else if (value == reset_value && refused)
+    model.hit("write_refused_at_core_reset");
+  else if (value == reset_value && fall_at > setup_at + 20.0)
+    model.hit("write_cleared_by_core_reset");
+  else if (value == written)
+    model.fail($sformatf("APB write of %08h to %03h completed with PSLVERR but took effect (reset %0.1f ns after its setup phase, held %0d cycles)",
+                         data, addr, fall_at - setup_at, hold_cycles));
+  else if (value == reset_value)
+    model.fail($sformatf("APB write of %08h to %03h completed without PSLVERR but had no effect (reset %0.1f ns after its setup phase, held %0d cycles)",
+                         data, addr, fall_at - setup_at, hold_cycles));
+  else
+    model.fail($sformatf("APB read of %03h after a write across a core reset returned %08h, expected %08h or %08h",
+                         addr, value, written, reset_value));
+
+  // The model restarted at the reset and learns of the write only now
+  if (value == written) begin
+    model.apb_write_begin(addr, data, strb, t0);
+    model.apb_write_end(t1);
+  end
+endtask
+
+// Writes of CTRL.NODE_ID and of NODE_MAP[14] across short core resets. In
+// the first two the core domain leaves reset before the request rises, but
+// the bridge's core_ready synchronizer still shows the reset when the
+// request rises.
+task automatic case_write_across_reset();
+  int fall_list[8] = '{1, 3, 5, 7, 10, 13, 20, 30};
+  int hold_list[6] = '{4, 6, 8, 11, 16, 30};
+  apb_edge_before_core(0.2);
+  write_across_reset(REG_CTRL, 32'h0000_0013, 4'b0001, 32'h0000_7F40, 32'h0000_7F13, 1, 7);
+  apb_edge_before_core(0.2);
+  write_across_reset(REG_NODE_MAP + 12'h038, 32'h0000_002C, 4'hF, 32'h0000_000E, 32'h0000_002C, 1, 7);
+
+  // Sweep of reset offset, hold and phase
+  foreach (fall_list[i])
+    foreach (hold_list[j]) begin
+      bit [6:0] id = 7'(8'h10 + 8'(6 * i + j));
+      apb_edge_before_core(0.15 + 0.3 * ((i + j) % 3));
+      if ((i + j) % 2 == 0)
+        write_across_reset(REG_CTRL, 32'(id), 4'b0001, 32'h0000_7F40, 32'h0000_7F00 | 32'(id),
+                           fall_list[i], hold_list[j]);
+      else
+        write_across_reset(REG_NODE_MAP + 12'h038, 32'(id), 4'hF, 32'h0000_000E, 32'(id),
+                           fall_list[i], hold_list[j]);
+    end
+
+  enable_gateway(0);
+  wait_until_links_up();
+  apb_write(REG_CTRL, 32'h0000_7F40, 4'b0001);
+  apb_write(REG_NODE_MAP + 12'h038, 32'h0000_000E);
+  apb_check(REG_CTRL);
+  apb_check(REG_NODE_MAP + 12'h038);
+  need("write_done_across_core_reset", 10);
+  need("write_refused_at_core_reset", 10);
+  need("write_cleared_by_core_reset", 3);
+endtask
+
 task automatic test_core_reset();
-  max_cycles = 20000;
+  max_cycles = 30000;
   reset_all();
   case_late_after_reset();
   traffic_default();
@@ -1532,6 +1658,10 @@ task automatic test_core_reset();
   // Flits around the write of CTRL.ENABLE, and writes of 0 to it
   case_enable_window();
   case_enable_set_only();
+  drain();
+
+  // Writes across short core resets
+  case_write_across_reset();
   drain();
   need("pslverr_in_core_reset", 3);
   need("first_credit_in_time", 7);
