@@ -522,10 +522,11 @@ adds, removes or moves a port, as listed below.
    ========  ===========================================  ==========================  ==============================
    base      none                                         as in the interface         none
                                                           specification, section 9
-   reserve   the last 16 free tracker entries are kept    none added                  one (u_alloc.f_lt16)
-             for class 0, and class 1 requests with
-             AllowRetry 1 and class 1 P-credit grants
-             wait for 16 free entries
+   reserve   the last 16 free tracker entries are kept    none added                  two (u_alloc.f_lt16,
+             for class 0, beyond the entries that                                     u_alloc.f_lt17)
+             outstanding P-credits hold: class 1
+             requests with AllowRetry 1 wait for 16 such
+             entries, class 1 P-credit grants for 17
    orphan    while CTRL.ENABLE is 1, an RXRSP flit other  ERR_STATUS bit 6 (ORPHAN),  two (u_csr.error_status[6],
              than PCrdGrant or an RXDAT flit that names   IRQ_ENABLE bit 6            u_csr.irq_enable[6])
              no allocated entry sets ORPHAN, which can

@@ -906,10 +906,10 @@ is given below. Where the order is free, a test must accept either.
      - old or new NODE_ID or LINK_ID
    * - CTRL.ENABLE set and a response or data flit in the same cycle
      - dropped with STALE, or handled as with ENABLE at 1 (section 2.4)
-   * - class 1 request at 17, 16 or 15 free entries and a free in the same cycle
-     - judged on the count without the free (reserve revision, section 11.1)
-   * - class 1 grant and an accepted request at 16 free entries
-     - both; the next class 1 request is retried (reserve revision)
+   * - class 1 request at F - R of 17, 16 or 15 and a free in the same cycle
+     - judged on F - R without the free (reserve revision, section 11.1)
+   * - class 1 grant and an accepted class 1 request at F - R of 17
+     - both; F - R falls to 15 and the next class 1 request is retried (reserve revision)
    * - ORPHAN event and a write of 1 to its flag in the same cycle
      - flag left set (orphan revision)
    * - ORPHAN event and another flag's event in the same cycle
@@ -1029,45 +1029,56 @@ except for the rules of its own section below. The base has neither.
 
 The reserve keeps the last 16 free tracker entries for write-backs and
 evictions (class 0 in the request opcode table), so that a full tracker
-cannot block the requests that would drain it.
+cannot block the requests that would drain it. An entry that an
+outstanding P-credit will use is not free in this sense, because the
+request sent again on that credit has AllowRetry 0 and cannot be
+retried. The reserve is therefore judged on F - R (section 7.2).
 
-A class 1 request with AllowRetry 1 is accepted only while F is 16 or
+A class 1 request with AllowRetry 1 is accepted only while F - R is 16 or
 more, besides the rules of section 7.2. Below 16 it is retried with the
 gateway's RetryAck and counted in RETRY_WAIT1 as any other retry. Class 0
 requests, and requests of either class with AllowRetry 0, follow section
 7.2 alone, because a request sent again on a P-credit already has an
-entry reserved for it. A P-credit of class 1 is granted only while F is 16
-or more, besides the rules of section 7.3, and class 0 grants are
-unchanged and still come first.
+entry reserved for it. A P-credit of class 1 is granted only while F - R
+is 17 or more, besides the rules of section 7.3, so that a class 1
+request accepted in the same cycle still leaves F - R at 15. Class 0
+grants are unchanged and still come first. Class 1 requests and grants
+therefore never take F - R below 15, and once the granted credits are
+used the tracker keeps at least 15 free entries for class 0.
 
-Each cycle the allocator registers whether the count of the next cycle is
-below 16. A request decided in cycle t is therefore judged on F of cycle t,
-which includes the allocation of cycle t-1, so back-to-back requests see
+Each cycle the allocator registers whether F - R of the next cycle is
+below 16 and below 17. A request or grant in cycle t is therefore judged
+on F and R of cycle t, which include the allocation, the grant and the
+P-credit spent in cycle t-1, so back-to-back requests and grants see
 each other. An entry freed in cycle t counts from cycle t+1, and from the
-ports a free may show up to 2 cycles later still (section 7.2). The table
-below gives the outcome at the threshold for a class 1 request with
-AllowRetry 1 in cycle t, with and without a free counted in the same
-cycle. A class 0 request in the same place is accepted at each count.
+ports a free may show up to 2 cycles later still (section 7.2). A request
+accepted on a P-credit lowers F and R together and leaves F - R
+unchanged. A home node's RetryAck raises R in the cycle in which it frees
+its entry, which leaves F - R unchanged, or in which it marks a
+non-copy-back write as waiting for its data (section 7.3), which lowers
+F - R by one until that entry is freed.
+
+The table below gives the outcome at the threshold for a class 1 request
+with AllowRetry 1 in cycle t that section 7.2 alone would accept, with
+and without a free counted in the same cycle and with no grant. A class 0
+request in the same place is accepted at each value.
 
 .. table:: Reserve at the threshold
 
-   ===========  ============  ======================  ====================
-   F in cycle   Request in    F in cycle t+1, with    Next class 1
-   t            cycle t       free / without          request in t+1
-   ===========  ============  ======================  ====================
-   17           accepted      17 / 16                 accepted / accepted
-   16           accepted      16 / 15                 accepted / retried
-   15           retried       16 / 15                 accepted / retried
-   ===========  ============  ======================  ====================
+   ===========  ============  ========================  ====================
+   F - R in     Request in    F - R in cycle t+1,       Next class 1
+   cycle t      cycle t       with free / without       request in t+1
+   ===========  ============  ========================  ====================
+   17           accepted      17 / 16                   accepted / accepted
+   16           accepted      16 / 15                   accepted / retried
+   15           retried       16 / 15                   accepted / retried
+   ===========  ============  ========================  ====================
 
-A class 1 grant in a cycle in which F is 16 and a request is accepted
-leaves F at 15, so the next class 1 request is retried, while the request
-sent again on the granted credit is accepted on its reserved entry.
-
-The count that judges a request is the one that STATUS.FREE_COUNT shows.
-Seen from the ports it is known only up to the frees of the last 2 cycles
-and the requests not yet seen decided, so a test must accept either
-outcome for a class 1 request while F may lie on either side of 16.
+F and R are shown in STATUS.FREE_COUNT and CREDITS.PCRD_RESERVE. Seen
+from the ports, F - R is known only up to the frees of the last 2 cycles,
+the home node RetryAcks in flight and the requests and grants not yet
+seen decided, so a test must accept either outcome for a class 1 request
+or grant while F - R may lie on either side of its threshold.
 
 11.2 Orphan flag
 ----------------

@@ -455,16 +455,22 @@ case fails on the base RTL, and the cases named can be run alone with
    ========  ==========  =====================================================
    reserve   retry       requests of both classes four to a container around
                          16 free entries, each outcome checked from the exact
-                         count, then the retried reads granted only from 16
+                         count, then the retried reads granted only from 17
                          free entries (reserve_threshold); a full tracker
                          freed one entry at a time, with class 0 grants below
-                         16 free entries and class 1 grants after
-                         (reserve_refill); full tracker cases filled with 16
-                         evictions last, and the grant race made of class 0
+                         17 free entries and class 1 grants after
+                         (reserve_refill); class 1 credits waiting at 16
+                         free entries (reserve_grant_at_16) and kept by the
+                         remote side while reads with AllowRetry 1 arrive
+                         (reserve_kept_grants); a read with AllowRetry 1 in
+                         the cycle of a class 1 grant at 16 and 17
+                         (reserve_same_cycle); full tracker cases filled with
+                         16 evictions last, and the grant race made of class 0
    reserve   forms,      bursts kept above the reserve (72 free entries, and
              directed    evictions for the spread free entries)
-   reserve   all         the model fails a class 1 request accepted, or a class
-                         1 grant made, while F is below 16 throughout
+   reserve   all         the model fails a class 1 request accepted while F - R
+                         is below 16 throughout, or a class 1 grant made while
+                         it is below 17
    orphan    errors      a response and a data beat for a free entry and for
                          TxnIDs above 255, read and cleared, a PCrdGrant that
                          sets nothing, the flag's enable alone, a clear amid a
@@ -663,14 +669,21 @@ timing of the routed block as before. The base's rounds keep their
 script until the base is laid out again, since their stage key holds
 run 16's routed base.
 
-The reserve flag is registered from the free count register F and the
-four freed terms of the completion unit (R, 0 to 4), as F + R below 16 +
-accept, which equals the next count F + R - accept below 16. The compare
-is built on the register outputs and R, and accept enters the last gate,
-because the next count itself arrives after the adder and left the flag's
-data input 179 ps short on run 15's block. The class of a request meets
-the flag inside the gate of ok_allow_retry that reads F > R + 1, an early
-register input, instead of behind its output.
+The reserve's two flags, F - R below 16 for class 1 requests and below
+17 for class 1 grants, are registered from the next cycle's F - R. The
+patch builds free_base (F and the freed entries) against reserve_base +
+16 (R with the grant and the home retry of the cycle) in one shared
+generate and propagate tree, and the accept that spends no P-credit
+enters only the last gate of each flag, because the next count itself
+arrives after the adder and left a flag's data input 179 ps short on run
+15's block. Both data paths are 7 gates deep after the base's nets. The
+grant reads both flags, although the flag below 16 is only set with the
+other, so that the patched gates match the patched RTL in every register
+state, which the equivalence checks compare, and not only in those that
+can be reached. The
+class of a request meets the first flag inside the gate of
+ok_allow_retry that reads F > R + 1, an early register input, instead of
+behind its output.
 
 Sign-off then proves the patched layout against the synthesis of the
 patched RTL (equiv) and the patched RTL itself (rtl), and bounds the

@@ -32,8 +32,8 @@ max    = 300
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_alloc.f_lt16*"]
-reason = "the reserve flag is the revision's one new flop, which joins an existing clock leaf"
+except = ["u_alloc.f_lt16*", "u_alloc.f_lt17*"]
+reason = "the two reserve flags are the revision's only new flops, which join an existing clock leaf"
 
 # ----------------------------------------------------------------------------
 # Modes
