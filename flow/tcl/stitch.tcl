@@ -50,26 +50,33 @@ foreach inst [$block getInsts] {
   dict set domain_of [$inst getName] $root
 }
 
-# A first synchronizer stage takes D straight from a flop of another domain
-# or from an asynchronous input
+# A first synchronizer stage is named stage1, or takes D from a flop of
+# another domain or from an asynchronous input. Placement has put port and
+# repair buffers in front of some, so D is followed back through buffers
+# and inverters.
+set async_inputs {rst_core_n rst_apb_n}
+
 proc first_stage {inst} {
   global domain_of async_inputs
+  if {[regexp {\.stage1(\$|$)} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in $async_inputs} {
-      return 1
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $async_inputs}]
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source [[$iterm getInst] getName]
-      if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of [$inst getName]]} {
-        return 1
-      }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
     }
+    set source [$driver getInst]
+    if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    set name [$source getName]
+    return [expr {[dict exists $domain_of $name] && [dict get $domain_of $name] ne [dict get $domain_of [$inst getName]]}]
   }
   return 0
 }
@@ -157,12 +164,16 @@ foreach root [lreverse $ordered] {
   set length [expr {int(ceil(double([llength $flops]) / $share))}]
   for {set part 0} {$part < $share} {incr part} {
     set members [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
-    if {[first_stage [lindex $members end]]} {
-      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    # The nearest flop that is no first stage is moved to the end
+    set last [llength $members]
+    while {$last > 0 && [first_stage [lindex $members [expr {$last - 1}]]]} {
+      incr last -1
     }
-    if {[first_stage [lindex $members end]]} {
-      error "scan chain $chain in $root ends on a synchronizer stage"
+    if {$last == 0} {
+      error "scan chain $chain in $root holds first synchronizer stages alone"
     }
+    set tail [lindex $members [expr {$last - 1}]]
+    set members [concat [lreplace $members [expr {$last - 1}] [expr {$last - 1}]] [list $tail]]
 
     set previous [port_net [dict get $scan_inputs $chain]]
     foreach inst $members {
