@@ -50,10 +50,14 @@ flow runs by their record in runs/.
                     grants P-credits to retried reads,     class in the base. The ECO gates the    scaled to 2 of 2 entries); bench run
                     which then use up the reserve          retry decision and the second class's   test=retry (class 0 granted first);
                                                            grants.                                 the reserve revision's bench, run
-                                                                                                   test=retry, cases reserve_threshold
-                                                                                                   and reserve_refill (no class 1 grant
-                                                                                                   below 16 free entries). Its timing is
-                                                                                                   not yet run.
+                                                                                                   test=retry, cases reserve_threshold,
+                                                                                                   reserve_refill, reserve_grant_at_16,
+                                                                                                   reserve_kept_grants and
+                                                                                                   reserve_same_cycle (no class 1 grant
+                                                                                                   below F - R of 17, no class 1
+                                                                                                   request below 16). The Murphi model
+                                                                                                   still judges F alone. Run 18's
+                                                                                                   layout meets timing in the flow.
    DR-08  high      rst_core_n alone leaves the partner    The crosspoint and the link layer       bench runs test=core_reset and
                     credit counters out of step            share rst_core_n, and the core leaves   test=apb_reset (credits, activation,
                                                            reset with both mesh links in STOP.     first access after reset)

@@ -488,9 +488,9 @@ case fails on the base RTL, and the cases named can be run alone with
 10.2 Mutants
 ------------
 
-At the RTL of commit b25abf3 with the bench of commit 504b5c9, 28 of the
+At the RTL of commit 7f8ceb2 with the bench of commit b160818, 28 of the
 30 mutants drawn over all modules are caught, and 18 of the 20 in control
-logic. Survivors 16, 24, 90 and 104 change only behaviour that the
+logic. Survivors 16, 24, 90 and 105 change only behaviour that the
 specification leaves free or that no compliant partner can bring about.
 Survivor 93, which the bench let through before the case below, is now
 caught.
@@ -525,7 +525,7 @@ earlier than the cycle in which the TX link enters RUN, and the link
 leaves RUN only through rst_core_n. The bench's crosspoint grants from the
 cycle of its acknowledge, the earliest that it may.
 
-Survivor 104 inverts the APB setup-phase test, so the held address and
+Survivor 105 inverts the APB setup-phase test, so the held address and
 data load in the access phase too. APB4 holds them stable through the
 access phase, and the core samples them at least two clk_core edges after
 the request rises, so the values are the same.

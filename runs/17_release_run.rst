@@ -148,11 +148,12 @@ runs/route_17.png is the base's final block of run 17, drawn by its
 final steps. It was looked at once: macros and routing as in
 runs/route.png, with no visible gap or overflow.
 
-5 Not yet run
-=============
+5 Not run
+=========
 
 The orphan revision's route, rounds and final steps, the views, the own
-checks and the three sign-off runs remain. The stages made so far keep
-their keys at c1b9a39, and make resumes from the orphan's route. The
-base's hold margin of +1.6 ps at FF is thinner than run 16's +2.5 ps.
-No sign-off verdict exists yet for run 17.
+checks and the three sign-off runs were never run: the build folder did
+not survive to the next run, and the repairs of run 18 changed the base's
+RTL and the reserve's patch, so run 17 ends here without a sign-off
+verdict. Its ECO stage fix stands in run 18. The base's hold margin was
++1.6 ps at FF, thinner than run 16's +2.5 ps.

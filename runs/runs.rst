@@ -37,6 +37,10 @@ there.
                   sign-off
    16   5cc91b0   reserve       +0.04       0.0          +2.2      0         0      103,481    19,519
                   sign-off
+   17   c1b9a39   final steps   +15.1       0.0          +1.6      0         0      103,450    n/a
+   18   7f8ceb2   final steps   +13.6       0.0          +2.4      0         0      103,333    19,498
+   18   79dc77a   reserve       +13.6       0.0          +4.0      0         0      103,424    19,510
+                  sign-off
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -88,12 +92,19 @@ reserve revisions, laid out by make's recipes on run 16's final block
 d710439, the reserve's at those of 5cc91b0. Their cells are the final
 blocks' standard cells.
 
+Runs 17 and 18 took the base from an empty build folder through make's
+final steps at 12 threads, run 17 at the RTL of b25abf3 and run 18 at the
+repaired RTL of 7f8ceb2. Their base rows are the final reports of the
+flow, and neither base has been through sign-off. Run 18's reserve row is
+its sign-off run by hand, which failed on the scan chain end and the
+missing views (records 17 and 18).
+
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
 10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
 14_full_route.rst, 15_base_route.rst, 16_base_and_revisions.rst,
-17_release_run.rst.
+17_release_run.rst, 18_repairs_run.rst.
 The picture runs/place.png is
 from run 15 and runs/route.png from run 15 after its ECO stage, which
 run 16 drew again byte for byte. runs/signoff.csv is generated:

@@ -16,12 +16,35 @@ channel; runs/place.png is the placed layout of run 15 (commit 13942cf), drawn b
 
 ## Status
 
-Run 17, the release run, is under way (record 17). It was started from an empty build folder at d94adb6 and continued at c1b9a39 after two fixes to the ECO stage. The base and the reserve revision have their final blocks (flow reports: base setup +15.1 ps and hold +1.6 ps, reserve +14.7 ps and +1.2 ps; runs/route_17.png). The orphan revision, the views and all three sign-off runs have not yet run. The verdicts below come from runs 15 and 16.
+The current design has **no sign-off verdict**, and release 1.0 is not
+made. Three repairs changed it after the verdicts listed below: the APB
+bridge no longer lets a write that it refuses around a short core reset
+take effect (7f8ceb2), the reserve revision counts the entries that
+outstanding P-credits hold (79dc77a), and `make signoff` runs the
+four-state simulation on each revision's RTL (0395e14). Run 18 (record
+18) laid the repaired base out from an empty build folder: its final
+reports meet setup by +13.6 ps at SS and hold by +2.4 ps at FF (stage
+keys of 7f8ceb2, runs/route_18.png). Its own checks then failed once, at
+scan-shift-sim, because stitching left chain 8 ending on a first
+synchronizer stage. Stitching is mended at 9fe9ede, which re-keys the
+base from stitching on, so the base must be laid out again. The reserve revision was laid out on that base by make from 79dc77a:
+its patch of 85 gates and two flops and one ECO round leave setup +13.6
+ps at SS and hold +2.4 ps at FF (runs/route_reserve_18.png). The orphan
+revision was not laid out again. A sign-off run of the
+reserve revision by hand on that block ended in SIGNOFF FAIL with 28
+checks passed (record 18, section 5): crossings failed on the same chain
+end, rebuilt because no views were built, and record on a figure that
+make signoff writes again. Equiv, rtl, gatesim, bench, mutants, frozen,
+drc and lvs passed there on the repaired RTL, with setup +13.6 ps, hold
++4.0 ps, 91 cells added and 9 moved.
 
-The base block is closed, and both revisions are laid out on it; the
-release is **not signed off** and release 1.0 is not made, because no
-single `make signoff` from an empty build folder at one commit has yet
-run the base and both revisions.
+A `make signoff` from an empty build folder takes about 8 hours on this
+machine (base 3.2 h, each revision about 50 minutes, the views and three
+sign-off runs about 3 hours), longer than a working session, so it can
+only end where the build folder survives between sessions. Run 17's did
+not (record 17).
+
+The verdicts below are of the RTL frozen at b25abf3, before the repairs.
 
 - Base: run 16 (record 16) took the RTL frozen at b25abf3 through `make
   finish NUM_CORES=12` from an empty build folder in a clean clone of
@@ -76,10 +99,10 @@ runs of record 16 (orphan at d710439, reserve at 5cc91b0).
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | bench, run 12 |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | bench, run 12 |
 | Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,454 placed cells at INGRESS_DEPTH 6, 1.005 times the plan; 103,320 final with the tree and 7,195 hold cells | `make placed-cells`, run 14 |
-| Function | bench, gate-level, coverage, mutants | at b25abf3: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, each survivor with a written reason (bench of 504b5c9); gatesim 24 of 24 on run 14's final netlist | `make bench`, run 14 |
+| Function | bench, gate-level, coverage, mutants | at 7f8ceb2 with the bench of b160818: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, the same four survivors as at b25abf3, each with a written reason; gatesim 24 of 24 on run 14's final netlist (RTL of b25abf3), not yet run on the repaired RTL | `signoff run --only lock,design,bench,coverage,mutants`; run 14 |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points resting on its random runs, each a flop without reset that only loads 0, with its reason in the plan (section 10.3); the orphan's rtl check leaves exactly those 26 (of 95,537) to random runs | runs 14 and 15; record 16 |
-| Four-state reset | no control output unknown after either reset | failed in run 14 because its bench never set CTRL.ENABLE and saw no link credit; with ENABLE set, 17 control outputs known in 3 runs on the RTL (12b16de) | `make four-state-sim` |
-| ECOs | reserve and orphan, 150 cells added, 300 moved; patch estimates 80 gates and 2 flops, and 40 gates and 1 flop | reserve: 28 gates and 1 flop by its patch, 3 buffers and 19 resized cells in its one ECO round; sign-off 32 added, 4 moved, setup +0.04 ps, hold +2.2 ps, SIGNOFF PASS. Orphan: 20 gates and 2 flops, 3 cells swapped to a faster threshold voltage in its round; sign-off 22 added, 0 moved, setup +6.4 ps, hold +2.2 ps, SIGNOFF PASS | record 16 |
+| Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs on the RTL of the base and, by `make signoff` from 0395e14, of each revision (both pass at 79dc77a) | `make four-state-sim` |
+| ECOs | reserve and orphan, 150 cells added, 300 moved; patch estimates 80 gates and 2 flops, and 40 gates and 1 flop | reserve: 28 gates and 1 flop by its patch, 3 buffers and 19 resized cells in its one ECO round; sign-off 32 added, 4 moved, setup +0.04 ps, hold +2.2 ps, SIGNOFF PASS. Orphan: 20 gates and 2 flops, 3 cells swapped to a faster threshold voltage in its round; sign-off 22 added, 0 moved, setup +6.4 ps, hold +2.2 ps, SIGNOFF PASS Run 18, repaired: reserve patch 85 gates and 2 flops, one round of 4 buffers and 16 resized cells; sign-off by hand 91 added, 9 moved, setup +13.6 ps, hold +4.0 ps, SIGNOFF FAIL on the scan chain end and the views (orphan not run) | records 16 and 18 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
@@ -162,36 +185,51 @@ setup in run 12 and was the worst endpoint of run 13's tree stage. The
 ECO revisions start from this RTL. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
+One change followed, at commit 7f8ceb2: the APB bridge aborts a raised
+request only on a core_ready sample taken a clk_apb cycle after the
+request rose. Its reason is a failing test: bench run test=core_reset,
+case write_across_reset, found writes of CTRL and NODE_MAP that completed
+with PSLVERR 1 around a short core reset and still took effect, against
+section 2.3 of the interface specification (20 of 50 writes on the RTL of
+b25abf3). The revisions start from the RTL of 7f8ceb2, and the reserve
+revision's patch was mended at 79dc77a for its own failing cases
+(reserve_grant_at_16, reserve_kept_grants, reserve_same_cycle).
+
 ## Open items
 
 - Release: no `make signoff` from an empty build folder at one commit has
-  run the base and both revisions. By the stage times of run 16 and
-  record 16 it takes about 8 hours (base 3.4 h, each revision about an
-  hour from its synthesis, views, and three sign-off runs of 42 to 64
-  minutes, run one after the other since one run's largest process
-  reaches 23 GB), longer than a working session, so it can only end by
-  resuming a build folder that survives between sessions. The
-  base's sign-off verdict is run 15's by hand; the revisions' are the
-  hand runs of record 16.
+  run the base and both revisions, and the repaired design has no
+  sign-off verdict (Status above, record 18).
 - The ECO rounds of the base and both revisions estimate the nets that
   their repair changes as Steiner trees, and repair setup to 15 ps without
-  pin swaps (flow/tcl/eco.tcl). Run 17's base rounds had swapped one
-  gate's pins both ways in turn, each judged at +5 ps and routed at -21
-  to -3 ps. At c1b9a39 the base closed in two rounds (setup +15.1 ps,
-  hold +1.6 ps at FF in the final reports) and the reserve revision in
-  one (+14.7 ps, +1.2 ps); the orphan's layout, the views and the three
-  sign-off runs are still to run (record 17).
+  pin swaps (flow/tcl/eco.tcl). Run 18's base closed in two rounds (setup
+  -17.5 ps and then -2.8 ps read on the routed block, +13.6 ps in the
+  final reports).
 - The flow does not repeat across machines: run 17's legalization turned
   one cell fewer than run 16's at the same keys (record 17).
+- The APB bridge can complete a write that the core took just before its
+  reset with PSLVERR 0 slightly more than 3 clk_apb cycles after
+  rst_core_n falls: in a sweep of about 2,500 CTRL writes outside the
+  bench, one did so 30.6 ns after the fall, because its acknowledge was
+  already in the bridge's synchronizer. The window is a fraction of a
+  nanosecond wide, and the bridge before 7f8ceb2 has it too. Section 2.3
+  of the interface specification reads as 3 cycles, so the bridge or the
+  text is still to be decided. The bench's sweep stops short of it.
+- The reserve revision's bench judges F - R from the ports: its grant
+  check takes F as the largest count over 64 cycles and waits out a
+  starved link and home RetryAcks, so a grant at F - R of 16 inside those
+  windows would pass, and case reserve_same_cycle finds the cycle of the
+  grant from the outcomes of a sweep of request offsets.
 - The patch search and check rest on random vectors with biases. The
   reserve's first layout passed the check with a wrong freed term and a
   grant mask that missed the class 1 waits; sign-off's equiv and gatesim
   caught the first, and the biased check the second (record 16, section
-  6). The biases now set the registers found that way; other rare terms
-  would still be left to sign-off.
-- The orphan revision's layout and sign-off were made at the stage keys
-  of commit d710439; the later change to the patch check's code re-keys
-  its stages, so the next make lays it out again.
+  6). For the mended reserve patch, two deliberately wrong bit-8 terms in
+  its comparator passed the flow's check (4,096 random vectors over
+  32,000 registers and outputs) and were caught only by a proof, so such
+  mistakes are left to sign-off's equiv.
+- The Murphi model eco_reserve (protocol models) still judges the reserve
+  on F alone; the reserve's rule on F - R is checked by its bench only.
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
   146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
   shares between logic and the next flop's scan input, and the logic
