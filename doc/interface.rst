@@ -85,9 +85,12 @@ flitpend, every lcrdv, mesh_txsactive, mesh_txlinkactivereq and
 mesh_rxlinkactiveack at 0, and takes no
 container and no flit. The APB bridge completes every access with
 PSLVERR at 1, PRDATA at 0 and no effect, from at most 3 clk_apb cycles
-after rst_core_n falls until at most 3 clk_apb cycles after the core
-domain leaves reset. An access that the core domain took before its reset
-has its effect, which the reset then clears.
+after the core domain's outputs reach their reset values (at most 3
+clk_core cycles after rst_core_n falls, section 2.2) until at most 3
+clk_apb cycles after the core domain leaves reset. An access that the
+core domain took before its reset has its effect, which the reset then
+clears, and it can complete with PSLVERR at 0 up to the first of these
+bounds.
 
 The core domain leaves reset with both mesh links in STOP. In the first
 cycle after reset it raises mesh_txlinkactivereq, and it answers

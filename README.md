@@ -210,14 +210,14 @@ revision's patch was mended at 79dc77a for its own failing cases
   final reports).
 - The flow does not repeat across machines: run 17's legalization turned
   one cell fewer than run 16's at the same keys (record 17).
-- The APB bridge can complete a write that the core took just before its
-  reset with PSLVERR 0 slightly more than 3 clk_apb cycles after
-  rst_core_n falls: in a sweep of about 2,500 CTRL writes outside the
-  bench, one did so 30.6 ns after the fall, because its acknowledge was
-  already in the bridge's synchronizer. The window is a fraction of a
-  nanosecond wide, and the bridge before 7f8ceb2 has it too. Section 2.3
-  of the interface specification reads as 3 cycles, so the bridge or the
-  text is still to be decided. The bench's sweep stops short of it.
+- The APB bridge completes an access that the core took just before its
+  reset with PSLVERR 0 up to 3 clk_apb cycles after the core domain's
+  outputs reach their reset values, which is up to 3 clk_core cycles
+  after rst_core_n falls, because the reset is also asserted through the
+  core's synchronizer. A sweep of about 2,500 CTRL writes outside the
+  bench saw one complete 30.6 ns after the fall. Section 2.3 of the
+  interface specification now gives that bound, and no bench run
+  measures its end.
 - The reserve revision's bench judges F - R from the ports: its grant
   check takes F as the largest count over 64 cycles and waits out a
   starved link and home RetryAcks, so a grant at F - R of 16 inside those
