@@ -47,7 +47,7 @@ flow runs by their record in runs/.
                     up entry 0                             by, and an entry is reserved for every  (a home node retries every first
                                                            P-credit outstanding.                   request) and test=directed
    DR-07  high      The reserve ECO as a compare only      Retry records and grants are kept by    Murphi message model (eco_reserve,
-                    grants P-credits to retried reads,     class in the base. The ECO gates the    scaled to 2 of 2 entries); bench run
+                    grants P-credits to retried reads,     class in the base. The ECO gates the    scaled to 2 of 3 entries); bench run
                     which then use up the reserve          retry decision and the second class's   test=retry (class 0 granted first);
                                                            grants.                                 the reserve revision's bench, run
                                                                                                    test=retry, cases reserve_threshold,
@@ -56,7 +56,10 @@ flow runs by their record in runs/.
                                                                                                    reserve_same_cycle (no class 1 grant
                                                                                                    below F - R of 17, no class 1
                                                                                                    request below 16). The Murphi model
-                                                                                                   still judges F alone. Run 18's
+                                                                                                   judges F - R and fails class 1
+                                                                                                   accepted on F alone
+                                                                                                   (cx_reserve_f_only), but cannot tell
+                                                                                                   the grant rules apart. Run 18's
                                                                                                    layout meets timing in the flow.
    DR-08  high      rst_core_n alone leaves the partner    The crosspoint and the link layer       bench runs test=core_reset and
                     credit counters out of step            share rst_core_n, and the core leaves   test=apb_reset (credits, activation,

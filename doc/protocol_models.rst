@@ -44,6 +44,9 @@ The message model checks the following:
   carries data older than memory's
 - no RetryAck reaches a request that was sent with AllowRetry 0
 - the P-credit counts hold, and nothing deadlocks
+- with the tracker reserve on, the entries that class 1 holds, together
+  with those owed to its outstanding P-credits, never exceed the tracker
+  size less the reserve plus one (241 of 256 entries at full size)
 
 The pipeline model (``c2c_alloc_pipeline.m``) follows the allocation and
 completion pipeline cycle by cycle with 4 entries in 2 groups: the free
@@ -73,52 +76,67 @@ on its way, dirty copy-back data of the line at the home node, and a
 resend slot that waits for the home node's PCrdGrant and sends its request
 again.
 
-The passing runs are listed below.
+The reserve case judges class 1 on F - R as the interface specification's
+section 11.1 does, with a request accepted only while F - R is at least the
+reserve and a grant only while it is one more. It runs with 3 tracker
+entries, because at 2 a class 1 grant would need F - R of 3 and a retried
+class 1 request would never be granted, which its cover of a class 1
+request sent again on a gateway P-credit would show. Under the reserve the
+tracker cannot fill at this size, since class 0 has only WriteBackFull and
+one write line, so the cover of a full tracker looks for class 1 at its
+limit instead.
+
+The passing runs below are from one run of ``model/run.sh all``.
 
 .. table:: Passing runs
 
    =================  ============================================  ==========  ======
    Case               Configuration                                 States      Time
    =================  ============================================  ==========  ======
-   messages           as specified, with the rules of section 4     2,391,241   32 s
-   eco_reserve        as above, class 1 accepted and granted only   1,922,543   28 s
-                      with F at 2 (the tracker reserve at 2 of 2)
-   pipeline           4 entries in 2 groups, first search form,     1,225,477   72 s
+   messages           as specified, with the rules of section 4     2,391,241   29 s
+   eco_reserve        as above with 3 entries, class 1 accepted     4,623,628   93 s
+                      with F - R of 2 or more and granted with
+                      3 or more (the tracker reserve at 2 of 3)
+   pipeline           4 entries in 2 groups, first search form,     1,225,477   66 s
                       F one cycle behind the frees
-   pipeline_snapshot  as above, snapshot form, F without lag        1,302,511   79 s
+   pipeline_snapshot  as above, snapshot form, F without lag        1,302,511   66 s
    =================  ============================================  ==========  ======
 
 Each case below puts one rule back to the form that the model rejects and
 fails with the message given. Some also turn off a check that would fail
 first, to reach the later outcome. The cases run on one thread, so that
 each gives the same shortest trace every time. ``model/run.sh check`` and
-``model/run.sh counterexamples`` run either group alone.
+``model/run.sh counterexamples`` run either group alone. The figures are
+from the same run as the passing runs.
 
 .. table:: Failing runs
 
    =====================  ==========================================  =================================  ========  =====
    Case                   Rule                                        Failure                            States    Time
    =====================  ==========================================  =================================  ========  =====
-   cx_ack_placed          gateway makes CompAck when the last beat    line owned by a local and a        34,681    <1 s
+   cx_ack_placed          gateway makes CompAck when the last beat    line owned by a local and a        34,681    1 s
                           is placed (ACK_FROM_REMOTE 0)               remote requester at once
-   cx_copyback_stale      copy-back data sent after the gateway's     line handed out with stale data    179,400   4 s
+   cx_copyback_stale      copy-back data sent after the gateway's     line handed out with stale data    179,400   3 s
                           own DBIDResp (COPYBACK_AFTER_DBID 0)
    cx_copyback_overwrite  as above, hand-out check off                stale write-back overwrote newer   528,850   12 s
                                                                       data
    cx_resend_retry        request on a gateway P-credit sent with     RetryAck for a request sent with   106,653   2 s
                           AllowRetry 1, home RetryAck passed on       AllowRetry 0
                           (RESEND_STORE 0)
-   cx_rsd_restored        gateway CompAck, read freed when            CompAck before the completion is   3,167     1 s
+   cx_rsd_restored        gateway CompAck, read freed when            CompAck before the completion is   3,167     <1 s
                           RespSepData is restored                     on the link
    cx_rsd_snoop           as above, CompAck check off                 snoop overtook the completion      11,231    <1 s
    cx_grant_claim         R rises at a home node's PCrdGrant          P-credit request waits at the      9,108     <1 s
                                                                       head of link_rx
-   cx_grant_deadlock      as above, invariants off                    deadlock                           59,894    1 s
-   cx_data_late           remote may send a P-credit request before   deadlock                           23,972    1 s
+   cx_grant_deadlock      as above, invariants off                    deadlock                           59,894    2 s
+   cx_data_late           remote may send a P-credit request before   deadlock                           23,972    <1 s
                           the write data it owes
    cx_dbid_order          home RetryAck of a write placed freely      DBIDResp the requester does not    1,615     <1 s
                                                                       expect
-   cx_snoop_line          snoop data takes a write line               deadlock                           310,436   7 s
+   cx_snoop_line          snoop data takes a write line               deadlock                           310,436   6 s
+   cx_reserve_f_only      reserve at 2 of 3 entries, class 1          class 1 entries and P-credits      34,321    1 s
+                          accepted and granted with F of 2 or more,   exceed the reserve limit
+                          R not counted (RESERVE_RULE 0)
    cx_search              stage 1 flags a group that stage 2 is       allocation stalled with entries    320       <1 s
                           emptying                                    free
    broken_free            read freed on its last beat                 response for an unallocated entry  3,117     <1 s
@@ -335,6 +353,37 @@ use. No RetryAck may reach link_tx for a request sent with AllowRetry 0,
 and such a request must leave TXREQ a second time, with AllowRetry 0,
 after the home node's PCrdGrant.
 
+3.11 Class 1 request accepted on F alone
+----------------------------------------
+
+This case runs with the tracker reserve at 2 of 3 entries and the older
+rule, which judged class 1 on F alone.
+
+1. Requester A sends ReadUnique with AllowRetry 1 and requester B
+   WriteUniqueFull. The gateway accepts both (entries 0 and 1, line 0),
+   sends B its own DBIDResp, and B sends its data.
+2. The home node retries A's read and answers B's write with CompDBIDResp,
+   which is restored as Comp.
+3. The RetryAck is restored, entry 0 is freed and R becomes 1, so F is 2
+   and F - R is 1.
+4. B's Comp is placed on link_tx and B goes idle, while entry 1 keeps the
+   write until its data leaves on TXDAT.
+5. B sends ReadUnique with AllowRetry 1. F is at the reserve of 2, and the
+   older rule accepts it into entry 2.
+
+Class 1 then holds entries 1 and 2 and is owed an entry for A's request,
+which will be sent again with AllowRetry 0 on the home node's credit and
+cannot be retried. That is all 3 entries against a limit of 2, and a
+write-back arriving after A's request finds no entry.
+
+With the fixed rule B's read meets F - R of 1 and is retried. At full size
+the test is a class 1 request with AllowRetry 1 that arrives while F is 16
+or more and F - R is below 16, and it must be retried. The reserve
+revision's bench does this with class 1 credits kept by the remote side
+(reserve_kept_grants), and its reference model checks every class 1
+acceptance against F - R. No directed case sets R from a home node's
+RetryAck at the threshold, as in this trace.
+
 4 Changes to the specification
 ==============================
 
@@ -467,10 +516,21 @@ of snoop data are not modelled, so every transmit proceeds. The mesh
 delivers in any order, and F, LF and R are exact, without the lag. Resets,
 registers and the node map are left out.
 
+The reserve case checks the acceptance half of the rule only. With two
+requesters, one write line and one resend slot, a class 1 grant is made
+only while R is 0 and at most one gateway credit is outstanding, so the
+older grant rule (F alone) leaves the claims of class 1 within the limit
+and the model cannot tell it from the fixed one. The margin of one entry
+for grants serves a request and a grant decided in the same cycle, which
+the model, taking one event at a time, does not have. Both are left to the
+revision's bench (reserve_grant_at_16 and reserve_same_cycle). A
+home-retried write still waiting for its data is counted once, by its
+credit, because the data frees its entry ahead of the request sent again.
+
 The pipeline model follows one entry at a time through its whole protocol,
 and the others finish on a single update from either restore path. It has no
 R or retry classes (a request with F at 0 is retried), no resend store, no
 order of placement between sources, and no tracker macro contents. The
 arrival of write data from the link is folded into the TXDAT event. The
 tracker reserve of the ECO is checked only in the message model, scaled to
-a threshold of 2 of 2 entries.
+a threshold of 2 of 3 entries.

@@ -16,6 +16,7 @@ const
   DATA_FIRST          : 1;  -- 1 remote sends owed write data before AllowRetry 0
   SNOOP_LINES         : 1;  -- 1 snoop data has its own buffer, 0 a write line
   RESERVE             : 0;  -- tracker reserve threshold of the ECO, 0 in the base
+  RESERVE_RULE        : 1;  -- 1 class 1 judged on F - R, 0 on F alone
   BROKEN_FREE         : 0;  -- 1 frees a read on its last beat, ignoring RespSepData
   DBID_FIRST          : 1;  -- 1 a write's RetryAck waits for the own DBIDResp
   ACK_FROM_REMOTE     : 1;  -- 1 requester's CompAck passed on, 0 gateway makes it
@@ -43,6 +44,7 @@ type
   QueueCount      : 0..QUEUE_DEPTH;
   ReadIndex       : 0..2*ENTRIES-1;
   ReadCount       : 0..2*ENTRIES;
+  ClaimCount      : 0..ENTRIES+2*SLOTS+2*QUEUE_DEPTH+LINK_DEPTH;
   Beats           : 0..2;
 
   -- ReadUnique, CleanUnique, WriteBackFull, WriteUniqueFull
@@ -286,10 +288,56 @@ begin
   return n;
 end;
 
+-- Entries held by class 1, its gateway credits until their requests are
+-- accepted, and its requests retried by a home node until they are accepted
+-- again. A home-retried write still waiting for its data counts once, by its
+-- credit, because its data frees the entry ahead of the request sent again.
+function classOneClaims(): ClaimCount;
+var n: ClaimCount;
+begin
+  n := gatewayCredits[1];
+  for e: Entry do
+    if tracker[e].valid then
+      if classOf(tracker[e].op) = 1 & !tracker[e].retried then n := n + 1; endif;
+    endif;
+  endfor;
+  for i: QueueIndex do
+    if i < ownCount then
+      if ownQueue[i].kind = O_GRANT & ownQueue[i].cls = 1 then n := n + 1; endif;
+    endif;
+    if i < rspCount then
+      if rspQueue[i].kind = K_RETRY & classOf(rspQueue[i].op) = 1 then n := n + 1; endif;
+    endif;
+  endfor;
+  for s: Slot do
+    if remote[s].state = RS_RETRY_HN & classOf(remote[s].op) = 1 then n := n + 1; endif;
+  endfor;
+  for i: LinkIndex do
+    if i < linkCount then
+      if link[i].kind = F_REQ & !link[i].retry & classOf(link[i].op) = 1 then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function resendHolds(e: Entry): boolean;
 begin
   return RESEND_STORE = 1 &
     (resend.state = RE_USED | resend.state = RE_WAITING) & resend.entry = e;
+end;
+
+-- Class 1 room above the reserve. A grant needs one entry more than a
+-- request, because the RTL judges a request and a grant of one cycle on the
+-- same count.
+function classOneRoom(extra: 0..1): boolean;
+begin
+  if RESERVE_RULE = 1 then
+    return freeEntries() >= reserve + RESERVE + extra;
+  else
+    return freeEntries() >= RESERVE;
+  endif;
 end;
 
 function canAccept(f: LinkFlit): boolean;
@@ -299,7 +347,7 @@ begin
   free := freeEntries();
   lines := freeLines();
   if f.retry then
-    if RESERVE > 0 & classOf(f.op) = 1 & free < RESERVE then return false; endif;
+    if RESERVE > 0 & classOf(f.op) = 1 & !classOneRoom(0) then return false; endif;
     if !(free > reserve) then return false; endif;
     if isWrite(f.op) & !(lines > reserve) then return false; endif;
     return true;
@@ -928,7 +976,7 @@ ruleset c: Class do
   rule "gateway grants P-credit"
     waiting[c] > 0 & (c = 0 | waiting[0] = 0) &
     freeEntries() > reserve & freeLines() > reserve &
-    (RESERVE = 0 | c = 0 | freeEntries() >= RESERVE) &
+    (RESERVE = 0 | c = 0 | classOneRoom(1)) &
     (RESEND_STORE = 0 | resend.state = RE_FREE) &
     ownCount < QUEUE_DEPTH
   ==>
@@ -1462,6 +1510,11 @@ invariant "R exceeds F only by retried writes and RetryAcks on their way"
   reserve <= freeEntries() + retriedEntries() +
              (CREDIT_RULE = 0 ? homeRetriesInFlight() : 0);
 
+-- Class 1 may take one entry of the reserve, as a request accepted at the
+-- threshold does.
+invariant "class 1 entries and P-credits exceed the reserve limit"
+  CHECK_CLAIM = 0 | RESERVE = 0 | classOneClaims() <= ENTRIES - RESERVE + 1;
+
 invariant "P-credit request never waits at the head of link_rx"
   CHECK_CLAIM = 0 |
   !(linkCount > 0 & link[0].kind = F_REQ & !link[0].retry) | canAccept(link[0]);
@@ -1490,8 +1543,15 @@ cover "write lines full of data while a snoop waits"
 cover "snoop data held in its own buffer"
   snoopBuffer = 1;
 
-cover "tracker full"
-  freeEntries() = 0;
+-- With the reserve on, the tracker cannot fill at the model's size, because
+-- class 0 has only WriteBackFull and one write line. Class 1 at its limit
+-- stands in for it.
+cover "tracker full, or class 1 at the reserve limit"
+  RESERVE = 0 & freeEntries() = 0 |
+  RESERVE > 0 & classOneClaims() = ENTRIES - RESERVE + 1;
+
+cover "class 1 request sent again on a gateway P-credit"
+  linkCount > 0 & link[0].kind = F_REQ & link[0].credit & classOf(link[0].op) = 1;
 
 cover "read data of the line placed, not yet at the requester"
   exists s: Slot do

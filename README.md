@@ -231,8 +231,11 @@ revision's patch was mended at 79dc77a for its own failing cases
   its comparator passed the flow's check (4,096 random vectors over
   32,000 registers and outputs) and were caught only by a proof, so such
   mistakes are left to sign-off's equiv.
-- The Murphi model eco_reserve (protocol models) still judges the reserve
-  on F alone; the reserve's rule on F - R is checked by its bench only.
+- The Murphi model eco_reserve (protocol models, 2 of 3 entries) judges
+  class 1 on F - R, and cx_reserve_f_only fails the older rule on F alone
+  for a request accepted while a home node's credit is owed. At this size
+  a grant needs R at 0, so the model cannot tell the grant rules apart,
+  and those are left to the reserve's bench.
 - Hold buffers on setup-critical paths: run 14's first ECO round put a
   146 ps hold buffer on the net that u_tracker.alloc_q_word_b[26]'s QN
   shares between logic and the next flop's scan input, and the logic
