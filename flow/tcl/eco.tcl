@@ -218,6 +218,10 @@ proc ::repair_timing {args} {
 # left unrepaired beside thin setup paths.
 set eco_round_setup_margin 15
 
+# Buffers are not removed, because removing one merges the global routes
+# of its two nets, and the setup repair of run 19's base stopped in its
+# first pass with GRT-0703 (no route segment at a pin position).
+
 # Run 09 reached this stage with the repair's route in the same session as
 # the extraction, which had dropped the router's patches: the route's first
 # pass then counted 2.6 million violations and was stopped. The extraction
@@ -234,7 +238,7 @@ if {[llength $found]} {
   global_connect
   puts "ECO: [llength $slow_leaves] clock leaves and [llength $slow_nets] buffered nets split"
   repair_design
-  repair_timing -setup -setup_margin $eco_round_setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $eco_round_setup_margin -skip_pin_swap -skip_buffer_removal
   repair_hold $eco_hold_margin -setup_margin $eco_setup_margin
   detailed_placement
   check_placement -verbose
