@@ -59,7 +59,7 @@ flow runs by their record in runs/.
                                                                                                    judges F - R and fails class 1
                                                                                                    accepted on F alone
                                                                                                    (cx_reserve_f_only), but cannot tell
-                                                                                                   the grant rules apart. Run 18's
+                                                                                                   the grant rules apart. Run 19's
                                                                                                    layout meets timing in the flow.
    DR-08  high      rst_core_n alone leaves the partner    The crosspoint and the link layer       bench runs test=core_reset and
                     credit counters out of step            share rst_core_n, and the core leaves   test=apb_reset (credits, activation,

@@ -41,6 +41,11 @@ there.
    18   7f8ceb2   final steps   +13.6       0.0          +2.4      0         0      103,333    19,498
    18   79dc77a   reserve       +13.6       0.0          +4.0      0         0      103,424    19,510
                   sign-off
+   19   bba1ebc   final steps   +15.6       0.0          +1.5      0         0      103,225    19,488
+   19   bba1ebc   reserve       +15.5       0.0          +1.6      0         0      103,314    19,499
+                  final steps
+   19   bba1ebc   orphan        +13.8       0.0          +1.5      0         0      103,250    19,490
+                  final steps
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -99,12 +104,17 @@ flow, and neither base has been through sign-off. Run 18's reserve row is
 its sign-off run by hand, which failed on the scan chain end and the
 missing views (records 17 and 18).
 
+Run 19 took the base of 9fe9ede from stitching on, in run 18's build
+folder, with the stage keys of bba1ebc, and both revisions on it. Its
+rows are the final reports of the flow, since no sign-off run has been
+made on its blocks (record 19).
+
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
 07_protocol_fixes.rst (runs 07 and 08), 09_first_route.rst (runs 09 and
 10), 11_second_pass.rst, 12_eco_rounds.rst, 13_clone_margin_memory.rst,
 14_full_route.rst, 15_base_route.rst, 16_base_and_revisions.rst,
-17_release_run.rst, 18_repairs_run.rst.
+17_release_run.rst, 18_repairs_run.rst, 19_stitch_repair_run.rst.
 The picture runs/place.png is
 from run 15 and runs/route.png from run 15 after its ECO stage, which
 run 16 drew again byte for byte. runs/signoff.csv is generated:

@@ -21,28 +21,32 @@ made. Three repairs changed it after the verdicts listed below: the APB
 bridge no longer lets a write that it refuses around a short core reset
 take effect (7f8ceb2), the reserve revision counts the entries that
 outstanding P-credits hold (79dc77a), and `make signoff` runs the
-four-state simulation on each revision's RTL (0395e14). Run 18 (record
-18) laid the repaired base out from an empty build folder: its final
-reports meet setup by +13.6 ps at SS and hold by +2.4 ps at FF (stage
-keys of 7f8ceb2, runs/route_18.png). Its own checks then failed once, at
-scan-shift-sim, because stitching left chain 8 ending on a first
-synchronizer stage. Stitching is mended at 9fe9ede, which re-keys the
-base from stitching on, so the base must be laid out again. The reserve revision was laid out on that base by make from 79dc77a:
-its patch of 85 gates and two flops and one ECO round leave setup +13.6
-ps at SS and hold +2.4 ps at FF (runs/route_reserve_18.png). The orphan
-revision was not laid out again. A sign-off run of the
-reserve revision by hand on that block ended in SIGNOFF FAIL with 28
-checks passed (record 18, section 5): crossings failed on the same chain
-end, rebuilt because no views were built, and record on a figure that
-make signoff writes again. Equiv, rtl, gatesim, bench, mutants, frozen,
-drc and lvs passed there on the repaired RTL, with setup +13.6 ps, hold
-+4.0 ps, 91 cells added and 9 moved.
+four-state simulation on each revision's RTL (0395e14). Scan stitching
+then kept chain 8 off the core_ready synchronizer's first stage
+(9fe9ede), and the ECO rounds stopped removing buffers after a removal
+stopped run 19's first round with GRT-0703 (bba1ebc).
 
-A `make signoff` from an empty build folder takes about 8 hours on this
-machine (base 3.2 h, each revision about 50 minutes, the views and three
-sign-off runs about 3 hours), longer than a working session, so it can
-only end where the build folder survives between sessions. Run 17's did
-not (record 17).
+Run 19 (record 19) laid the repaired design out with the stage keys of
+bba1ebc, reusing run 18's synthesis and placement at equal keys:
+
+- Base: setup +15.6 ps at SS and hold +1.5 ps at FF in the final
+  reports, 103,225 cells (runs/route_19.png).
+- Reserve revision: 87 cells by its patch and one ECO round, setup
+  +15.5 ps and hold +1.6 ps (runs/route_reserve_19.png).
+- Orphan revision: 25 cells by its patch (23 gates and two flops) and
+  one ECO round, setup +13.8 ps and hold +1.5 ps
+  (runs/route_orphan_19.png).
+- Every own check of `make own-checks` passes on the base, and the
+  revisions' checks (scan shift, four-state on the revision's RTL,
+  layout, clock arrival) pass on both revisions. The views were built
+  and committed from these blocks (0869906).
+
+No sign-off run has been made on run 19's blocks. What remains for the
+release is `make signoff` in run 19's build folder, which reuses every
+stage and view and runs the own checks beside the three sign-off runs
+(about 2.5 hours). From an empty build folder the whole target takes
+about 8 hours, longer than a working session, so it can only end where
+the build folder survives between sessions, as run 18's did into run 19.
 
 The verdicts below are of the RTL frozen at b25abf3, before the repairs.
 
@@ -102,7 +106,7 @@ runs of record 16 (orphan at d710439, reserve at 5cc91b0).
 | Function | bench, gate-level, coverage, mutants | at 7f8ceb2 with the bench of b160818: 12 of 12 runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, the same four survivors as at b25abf3, each with a written reason; gatesim 24 of 24 on run 14's final netlist (RTL of b25abf3), not yet run on the repaired RTL | `signoff run --only lock,design,bench,coverage,mutants`; run 14 |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,531 points resting on its random runs, each a flop without reset that only loads 0, with its reason in the plan (section 10.3); the orphan's rtl check leaves exactly those 26 (of 95,537) to random runs | runs 14 and 15; record 16 |
 | Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs on the RTL of the base and, by `make signoff` from 0395e14, of each revision (both pass at 79dc77a) | `make four-state-sim` |
-| ECOs | reserve and orphan, 150 cells added, 300 moved; patch estimates 80 gates and 2 flops, and 40 gates and 1 flop | reserve: 28 gates and 1 flop by its patch, 3 buffers and 19 resized cells in its one ECO round; sign-off 32 added, 4 moved, setup +0.04 ps, hold +2.2 ps, SIGNOFF PASS. Orphan: 20 gates and 2 flops, 3 cells swapped to a faster threshold voltage in its round; sign-off 22 added, 0 moved, setup +6.4 ps, hold +2.2 ps, SIGNOFF PASS Run 18, repaired: reserve patch 85 gates and 2 flops, one round of 4 buffers and 16 resized cells; sign-off by hand 91 added, 9 moved, setup +13.6 ps, hold +4.0 ps, SIGNOFF FAIL on the scan chain end and the views (orphan not run) | records 16 and 18 |
+| ECOs | reserve and orphan, 150 cells added, 300 moved; patch estimates 80 gates and 2 flops, and 40 gates and 1 flop | reserve: 28 gates and 1 flop by its patch, 3 buffers and 19 resized cells in its one ECO round; sign-off 32 added, 4 moved, setup +0.04 ps, hold +2.2 ps, SIGNOFF PASS. Orphan: 20 gates and 2 flops, 3 cells swapped to a faster threshold voltage in its round; sign-off 22 added, 0 moved, setup +6.4 ps, hold +2.2 ps, SIGNOFF PASS. Run 19, repaired, flow reports only: reserve patch 85 gates and 2 flops, one round of 2 buffers and 16 resized cells, setup +15.5 ps, hold +1.6 ps; orphan patch 23 gates and 2 flops, one round of 11 cells swapped to a faster threshold voltage, setup +13.8 ps, hold +1.5 ps; no sign-off run yet | records 16 and 19 |
 
 There is one level, so flat timing across a hierarchy does not apply.
 Open items, with their causes, are listed in the last section and in
@@ -200,14 +204,19 @@ revision's patch was mended at 79dc77a for its own failing cases
 
 ## Open items
 
-- Release: no `make signoff` from an empty build folder at one commit has
-  run the base and both revisions, and the repaired design has no
-  sign-off verdict (Status above, record 18).
+- Release: no `make signoff` has run on the repaired design, which has
+  no sign-off verdict. Run 19's blocks and views wait for it (Status
+  above, record 19).
 - The ECO rounds of the base and both revisions estimate the nets that
   their repair changes as Steiner trees, and repair setup to 15 ps without
-  pin swaps (flow/tcl/eco.tcl). Run 18's base closed in two rounds (setup
-  -17.5 ps and then -2.8 ps read on the routed block, +13.6 ps in the
-  final reports).
+  pin swaps or buffer removal (flow/tcl/eco.tcl). Run 19's base closed in
+  three rounds (setup -23.3 ps, then hold -6.8 ps at FF, read on the
+  routed block; +15.6 ps and +1.5 ps in the final reports).
+- The route of run 19's first base round stopped three times with
+  DRT-1231 on pins of nets that the repair had not changed, and the
+  fourth of the recipe's five attempts routed. The cause of the missing
+  access points is not known, and a block that needs more than five
+  attempts stops the ECO stage.
 - The flow does not repeat across machines: run 17's legalization turned
   one cell fewer than run 16's at the same keys (record 17).
 - The APB bridge completes an access that the core took just before its
