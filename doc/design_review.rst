@@ -60,7 +60,8 @@ flow runs by their record in runs/.
                                                                                                    accepted on F alone
                                                                                                    (cx_reserve_f_only), but cannot tell
                                                                                                    the grant rules apart. Run 19's
-                                                                                                   layout meets timing in the flow.
+                                                                                                   reserve revision: SIGNOFF PASS
+                                                                                                   (record 19, section 6).
    DR-08  high      rst_core_n alone leaves the partner    The crosspoint and the link layer       bench runs test=core_reset and
                     credit counters out of step            share rst_core_n, and the core leaves   test=apb_reset (credits, activation,
                                                            reset with both mesh links in STOP.     first access after reset)

@@ -43,11 +43,10 @@ L-credits on each of RXRSP, RXDAT and RXSNP after its RX link enters RUN
 
 Coordinates below are in um in the block's own frame, with the origin at
 the lower left corner of the die and the block in R0. Measured figures
-come from run 14 (commit 91a03b6, record 14) unless another run is
-named. Run 14 took the RTL frozen at b25abf3 through the whole flow and
-sign-off, which it failed only on a stale pending row of its slack check
-(setup +6.0 ps at SS, hold +4.8 ps at FF). The block is not yet signed
-off: no run at the current commit has reached the end of sign-off.
+come from run 19 (record 19) unless another run is named: its blocks
+were signed off by make signoff at commit dcc4a3e, SIGNOFF PASS for the
+base and both revisions (setup +15.6 ps at SS and hold +4.4 ps at FF on
+the base).
 
 2 Outline and pins
 ==================
@@ -63,8 +62,8 @@ are listed below.
    =========================  ========================  =============================================
    Figure                     Value                     Source
    =========================  ========================  =============================================
-   die                        170.496 x 272.160 um      implementation plan, section 6.1, and run 14
-   die area                   46,402 um2                run 14 sign-off (goal at most 46,500 um2,
+   die                        170.496 x 272.160 um      implementation plan, section 6.1, and run 19
+   die area                   46,402 um2                run 19 sign-off (goal at most 46,500 um2,
                                                         signoff/c2c_gateway.limits.toml)
    aspect                     1.596                     implementation plan, section 6.1
    core margin                2.16 um on every side     flow/settings.tcl
@@ -164,9 +163,10 @@ from flow/settings.tcl.
 The bands are routing obstructions in the block's database and are left
 open in the abstract, which covers the block's own M7 shapes alone. The
 block's own M7 lies in the 3.072 um between neighbouring bands and holds
-its power straps (section 4) and signal wires. The layout check of run 14
-(make layout-check) found 37 bands covering 33.3% of the M7 tracks and
-none of the block's 5,070 signal M7 shapes inside them. The block routes on M2 to M7, so M8 and
+its power straps (section 4) and signal wires. The layout check of run 19
+(make layout-check) found 37 bands covering 33.33% of M7 and none of the
+base's 6,526 signal M7 shapes inside them (none of 6,529 in the reserve
+revision and of 6,526 in the orphan). The block routes on M2 to M7, so M8 and
 above are free for the top.
 
 The bands start 1.520 um from the west edge and end 1.552 um from the
@@ -245,8 +245,8 @@ of the chip's budget. The figures are listed below.
    Figure                 Value                                       Source
    =====================  ==========================================  ==============================
    limit                  3% per rail                                 signoff/c2c_gateway.limits.toml
-   measured               2.35% (16.5 mV, VSS; VDD 2.35%, 16.4 mV)    run 14 sign-off
-   block power            119.5 mW at TT on the workload test         run 14 sign-off
+   measured               2.36% (16.5 mV, VSS; VDD 2.35%, 16.4 mV)    run 19 sign-off
+   block power            119.9 mW at TT on the workload test         run 19 sign-off
    macros                 2.5 mW each, 25 mW in all (assumed)         implementation plan, section 7.3
    =====================  ==========================================  ==============================
 
@@ -293,25 +293,25 @@ are listed below.
    =============================  ===================  ==================  ===========================
    Figure                         SS                   FF                  Source
    =============================  ===================  ==================  ===========================
-   clk_core port registers        262.8 to 479.0 ps,   144.0 to 259.4 ps,  run 14, make clock-arrival
-                                  mean 436.8 ps        mean 230.4 ps       (record 14, section 8)
+   clk_core port registers        277.8 to 472.9 ps,   154.1 to 257.4 ps,  run 19, make clock-arrival
+                                  mean 441.0 ps        mean 233.0 ps
                                   (limit 500 ps)
-   clk_core, mean of all          433.4 ps             260.0 ps            run 14 sign-off
+   clk_core, mean of all          436.5 ps             262.5 ps            run 19, make clock-arrival
    registers (SDC reference)
-   clk_apb port registers         61.8 to 146.9 ps,    30.8 to 74.9 ps,    run 14, make clock-arrival
-                                  mean 143.0 ps        mean 71.8 ps
-   clk_apb, mean of all           134.3 ps             77.9 ps             run 14 sign-off
+   clk_apb port registers         64.1 to 149.1 ps,    31.7 to 75.2 ps,    run 19, make clock-arrival
+                                  mean 145.2 ps        mean 72.5 ps
+   clk_apb, mean of all           136.2 ps             78.7 ps             run 19, make clock-arrival
    registers (SDC reference)
-   port skew, clk_core            45.0 ps (limit       26.6 ps             run 14 sign-off
+   port skew, clk_core            45.9 ps (limit       27.8 ps             run 19 sign-off
                                   47.15 ps)
    =============================  ===================  ==================  ===========================
 
 The SDC reference is the mean clock arrival of all registers of the
 clock, to which the port budgets are counted (section 5.4). The port skew
 is the largest distance of a port register from that mean, which
-sign-off holds to 5% of the period at SS. These are run 14's figures, the
-last base that went through the whole flow; run 14 is not the signed-off
-base, and the figures of the signed-off base replace them when it is.
+sign-off holds to 5% of the period at SS. These are the base's figures;
+the revisions' own checks gave the same port register arrivals at SS,
+and their port skew at SS is 45.9 ps as well.
 
 5.3 Port budgets
 ----------------
@@ -355,7 +355,7 @@ stands for the edge of the top's balanced clock. The top must therefore
 balance the registers at the far end of every link and mesh path, in the
 link layer and in the crosspoint port, against that mean arrival and not
 against the clk_core pin. The pin is reached about one mean insertion
-delay earlier (433.4 ps at SS and 260.0 ps at FF in run 14). The same
+delay earlier (436.5 ps at SS and 262.5 ps at FF in run 19). The same
 holds for clk_apb and the APB requester. Within the block, the port
 registers stand within the port skew of section 5.2 of the mean.
 
@@ -451,12 +451,13 @@ the reset synchronizers out, rst_core_n and rst_apb_n must be held at 1
 while shifting, as in check/scan_shift_tb.sv. No chain ends on a
 synchronizer's first stage.
 
-Run 14 has 30,919 scan flops in 9 chains, each shifted through on the
-final block by make scan-shift-sim. The flow gives chains 0 to 7 equal
-shares of the clk_core flops, the last one shorter, and chain 8 every
-clk_apb flop (flow/tcl/stitch.tcl). In run 14 chains 0 to 6 hold 3,857
-flops, chain 7 holds 3,853 and chain 8 holds 67 (record 14, section 8),
-and every chain returns its input inverted (parity 1). The chain trace
+Run 19's base has 30,921 scan flops in 9 chains, each shifted through on
+the final block by make scan-shift-sim. The flow gives chains 0 to 7
+equal shares of the clk_core flops, the last one shorter, and chain 8
+every clk_apb flop (flow/tcl/stitch.tcl). In run 19's base chains 0 to 6
+hold 3,857 flops, chain 7 holds 3,853 and chain 8 holds 69, ending on
+u_apb_bridge.u_core_ready_sync.q, and every chain returns its input
+inverted (parity 1). The chain trace
 (check/scan_chains.py) prints each chain's length and whether its output
 is the complement of its input, which depends on its length and on any
 inverter that repair placed in it. The shift simulation
@@ -546,33 +547,37 @@ revision's own timing models.
 The patched RTL and benches of both revisions are patches in eco/ that
 make eco applies to a copy of the frozen RTL, and each revision's patch
 of the routed base is a script in the same folder (implementation plan,
-section 11). Each new flop joins the scan chain of its neighbour in the
-base, so that chain is one flop longer and has one more inversion.
+section 11). Each new flop joins the scan chain of a neighbour in the
+base, which grows by one flop and one inversion for each. In run 19 both
+flops of each revision joined chain 2, which holds 3,859 flops and keeps
+parity 1.
 
-.. table:: Revisions on run 16's base (record 16)
+.. table:: Revisions on run 19's base (record 19, section 6)
 
    ==========================  ==================  ==================  ==================
    Figure                      base                reserve             orphan
    ==========================  ==================  ==================  ==================
-   gates and flops added       none                28 gates, 1 flop    20 gates, 2 flops
+   gates and flops added       none                85 gates, 2 flops   23 gates, 2 flops
    (patch; estimate)                               (80, 2)             (40, 1)
-   cells added, moved          none                32, 4               22, 0
+   cells added, moved          none                89, 7               25, 0
    (sign-off goals)
-   standard cells              103,449             103,481             103,471
-   flops                       30,919              30,920              30,921
-   setup at SS, hold at FF     +2.3 ps, +2.2 ps    +0.04 ps, +2.2 ps   +6.4 ps, +2.2 ps
+   standard cells              103,225             103,314             103,250
+   flops                       30,921              30,923              30,923
+   setup at SS, hold at FF     +15.6 ps, +4.4 ps   +15.5 ps, +4.4 ps   +13.8 ps, +4.4 ps
    (sign-off)
-   scan chains changed         none                chain 0: 3,858      chain 1: 3,859
-                                                   flops, parity 0     flops, parity 1
+   scan chains changed         none                chain 2: 3,859      chain 2: 3,859
+                                                   flops, parity 1     flops, parity 1
    sign-off verdict            SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
-                               (run 15, by hand)   (by hand)           (by hand)
    ==========================  ==================  ==================  ==================
 
-The base's figures are run 15's sign-off run, whose block run 16 made
-again exactly; the revisions' are the sign-off runs of record 16 on run
-16's block. None of these runs was one make signoff at one commit; that
-run, which release 1.0 needs, is still to be made. The LEF abstract of
-each revision equals the base's; the Liberty models differ in the
-library name, the area and the values of many arcs, each extracted
-again from the revision's own block (the orphan's SS model against the
-base's: 6,048 lines differ, the first arc by 0.13 ps).
+All three verdicts come from one make signoff at commit dcc4a3e, in a
+build folder whose stages runs 18 and 19 had made at equal keys; that
+run did not start from an empty build folder. The orphan's LEF abstract
+equals the base's. The reserve's differs in its own M7 obstructions,
+where its ECO routes changed M7 wiring between the bands (two
+rectangles more, one fewer); the bands and every other shape are the
+base's.
+The Liberty models differ in the library name, the area and the values
+of many arcs, each extracted again from the revision's own block (of the
+base's 49,844 lines at SS, 5,987 differ in the reserve's model and 6,004
+in the orphan's).

@@ -170,10 +170,64 @@ by the rules of ``make views``, and ``make views-commit`` copied their
 LEF and Liberty files to views/, which sign-off's rebuilt check compares
 with the views that make signoff builds.
 
-6 Not run
-=========
+6 Sign-off
+==========
 
-No sign-off run was made on run 19's blocks, since the three runs and
-the checks beside them take about 2.5 hours, more than was left of the
-session after the orphan's layout. make signoff in this build folder
-reuses every stage, so that is all the release still needs.
+``make signoff NUM_CORES=12`` ran at commit dcc4a3e in run 19's build
+folder, which survived into the next session, and redid no stage of the
+layout, since every stage key was unchanged. It built the views of the
+three blocks again (views/ unchanged), ran the own checks beside the
+three sign-off runs (``-j 10 --record``, one after another) and ended
+with exit 0 after 2 hours 22 minutes. The machine used at most 35.5 GB,
+and the largest process took 20.4 GB. The verdicts were:
+
+::
+
+   SIGNOFF PASS c2c_gateway: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS c2c_gateway_reserve: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS c2c_gateway_orphan: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  own checks: scan-shift-sim four-state-sim layout-check clock-arrival placed-cells
+   PASS  checks of build/eco/reserve/flow: scan-shift-sim four-state-sim layout-check clock-arrival
+   PASS  checks of build/eco/orphan/flow: scan-shift-sim four-state-sim layout-check clock-arrival
+
+.. table:: Sign-off figures of run 19
+
+   ===========================  ==============  ==============  ==============
+   Figure                       base            reserve         orphan
+   ===========================  ==============  ==============  ==============
+   setup at SS (func)           +15.6 ps        +15.5 ps        +13.8 ps
+   hold at FF                   +4.4 ps         +4.4 ps         +4.4 ps
+   hold at SS                   +12.7 ps        +12.5 ps        +13.6 ps
+   cells added, moved           none            89, 7           25, 0
+   standard cells               103,225         103,314         103,250
+   flops                        30,921          30,923          30,923
+   cell area                    19,488 um2      19,499 um2      19,490 um2
+   port skew, clk_core at SS    45.9 ps         45.9 ps         45.9 ps
+   (at most 47.15)
+   worst data slew at SS        319.1 ps        319.1 ps        319.1 ps
+   (at most 320)
+   clock pin slew at TT         53.4 ps         53.4 ps         53.4 ps
+   (at most 60)
+   IR drop, VSS                 2.36%           2.36%           2.36%
+   power at TT                  119.9 mW        119.9 mW        119.9 mW
+   mutants caught               28 of 30        28 of 30        29 of 30
+   rtl points on random runs    26 of 95,537    26 of 95,543    26 of 95,543
+   ===========================  ==============  ==============  ==============
+
+Hold at FF reads +4.4 ps in sign-off where the flow's final reports read
++1.5 to +1.6 ps. The worst hold endpoint at FF is a scan input
+(u_ib.beat_side[3556] to u_ib.beat_side[1347]/SI) in all three blocks.
+The worst setup endpoints are the base's clock gate enable of section 2,
+a CSR read path in the reserve (u_apb_core_port.access_address[3] to
+u_csr.access_read_data[1]) and a snoop response path in the orphan
+(u_link_rx.rsp_flit[4] to u_snp_path.txrsp_valid). Gate-level simulation
+passed all 24 runs on the synthesized and on the final netlist of each
+block. The orphan's bench caught one mutant more than the base's (the
+receipt event term of c2c_gateway.sv), and the other three survivors are
+the base's. runs/signoff.csv holds the recorded figures.
+
+The verdicts are of make signoff in a build folder whose stages were
+reused at equal keys: synthesis and global placement were made by run 18
+from an empty build folder, and every later stage by run 19. They do not
+come from one run that started from a clean checkout and an empty build
+folder, which takes about 8 hours.

@@ -46,6 +46,11 @@ there.
                   final steps
    19   bba1ebc   orphan        +13.8       0.0          +1.5      0         0      103,250    19,490
                   final steps
+   19   dcc4a3e   sign-off      +15.6       0.0          +4.4      0         0      103,225    19,488
+   19   dcc4a3e   reserve       +15.5       0.0          +4.4      0         0      103,314    19,499
+                  sign-off
+   19   dcc4a3e   orphan        +13.8       0.0          +4.4      0         0      103,250    19,490
+                  sign-off
    ===  ========  ============  ==========  ===========  ========  ========  =====  =========  ================
 
 Run 01 used INGRESS_DEPTH 8 and its first placement read -4,448 ps before
@@ -106,8 +111,9 @@ missing views (records 17 and 18).
 
 Run 19 took the base of 9fe9ede from stitching on, in run 18's build
 folder, with the stage keys of bba1ebc, and both revisions on it. Its
-rows are the final reports of the flow, since no sign-off run has been
-made on its blocks (record 19).
+final-steps rows are the final reports of the flow, and its sign-off rows
+are the three runs of make signoff at dcc4a3e in the same build folder,
+each SIGNOFF PASS (record 19, section 6).
 
 Records: 01_trial_placement.rst, 02_readreceipt_rtl.rst, 03_timing_rtl.rst,
 04_completion_decode.rst, 05_timing_met.rst, 06_clock_tree_route.rst,
