@@ -140,7 +140,9 @@ HOME in 1,427 seconds (24 minutes, 4 passed, 0 failed, nothing else
 running), and on that run's placed block the scan check traced chain 8
 to u_core_ready_sync.q and shifted every chain through. In a fresh clone of bba1ebc
 with an empty HOME it passed in 1,457 seconds (24 minutes, 4 passed, 0
-failed), beside the views and revision checks of run 19.
+failed), beside the views and revision checks of run 19. In a fresh clone of dc7cdd0
+with an empty HOME it passed in 1,684 seconds (28 minutes, 4 passed, 0
+failed, nothing else running).
 
 ## Documents
 
@@ -253,4 +255,5 @@ revisions with the patches of 79dc77a.
 - CI took 25 to 41 minutes on earlier machines (fresh clones of 8de7750,
   42ea215, 9efea4f and c9e669e; CI's run at 13942cf), and 19 minutes in a
   fresh clone of f66f681, 24 minutes in one of 9fe9ede on an idle
-  machine and 24 in one of bba1ebc. The 20-minute aim is not met reliably.
+  machine, 24 in one of bba1ebc and 28 in one of dc7cdd0. The 20-minute
+  aim is not met reliably.
