@@ -348,7 +348,13 @@ model-checked in Murphi before the tracker RTL was written, and each
 counterexample became a specification change and a testbench case. The
 self-checking testbench was written from the specification alone,
 separately from the RTL, and compares every link and mesh output with the
-reference model.
+reference model. It takes every flit and slot format, opcode, register
+offset, error flag and size that it drives or checks at the ports from
+sections 3, 4, 6, 7.2 and 9 of the interface specification, in its own
+package c2c_tb_pkg, and imports nothing from the RTL package c2c_pkg. A
+field or code that the RTL package gives wrongly therefore shows as a
+mismatch at the ports, instead of moving the bench's packing with it
+(section 10.2).
 
 10.1 Bench runs
 ---------------

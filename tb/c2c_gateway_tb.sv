@@ -6,7 +6,6 @@
 
 module c2c_gateway_tb;
 
-  import c2c_pkg::*;
   import c2c_tb_pkg::*;
   import c2c_ref_model_pkg::*;
   import c2c_partners_pkg::*;

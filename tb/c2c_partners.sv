@@ -6,7 +6,6 @@
 
 package c2c_partners_pkg;
 
-  import c2c_pkg::*;
   import c2c_tb_pkg::*;
   import c2c_ref_model_pkg::*;
 

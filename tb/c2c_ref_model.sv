@@ -6,7 +6,6 @@
 
 package c2c_ref_model_pkg;
 
-  import c2c_pkg::*;
   import c2c_tb_pkg::*;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;

@@ -1,12 +1,155 @@
 // ============================================================================
-// c2c_tb_pkg.sv     Testbench flit types, packing and port bundles
+// c2c_tb_pkg.sv     Port formats, flit types, packing and port bundles
 // ============================================================================
 
 `timescale 1ns/1ps
 
 package c2c_tb_pkg;
 
-  import c2c_pkg::*;
+  // --------------------------------------------------------------------------
+  // Port formats
+  // --------------------------------------------------------------------------
+
+  // Kept apart from the RTL package, so that a field or code placed wrongly
+  // there shows at the ports instead of moving the bench's packing with it
+
+  // Scan chains
+  localparam int SCAN_CHAINS = 9;
+
+  // Link containers
+  localparam int CONT_W         = 512;
+  localparam int SLOT_W         = 128;
+  localparam int SLOT_FLIT_LSB  = 4;
+  localparam int SLOT_GWCRD_BIT = 111;
+  localparam logic [3:0] SLOT_NONE = 4'd0;
+  localparam logic [3:0] SLOT_REQ  = 4'd1;
+  localparam logic [3:0] SLOT_RSP  = 4'd2;
+  localparam logic [3:0] SLOT_SNP  = 4'd3;
+  localparam logic [3:0] SLOT_DAT  = 4'd4;
+  localparam int RX_CONT_DEPTH  = 6;
+
+  // REQ flit, 107 bits
+  localparam int REQ_W              = 107;
+  localparam int REQ_QOS_LSB        = 0;
+  localparam int REQ_TGTID_LSB      = 4;
+  localparam int REQ_SRCID_LSB      = 11;
+  localparam int REQ_TXNID_LSB      = 18;
+  localparam int REQ_OPCODE_LSB     = 30;
+  localparam int REQ_SIZE_LSB       = 37;
+  localparam int REQ_ADDR_LSB       = 40;
+  localparam int REQ_NS_BIT         = 92;
+  localparam int REQ_ALLOWRETRY_BIT = 93;
+  localparam int REQ_ORDER_LSB      = 94;
+  localparam int REQ_PCRDTYPE_LSB   = 96;
+  localparam int REQ_MEMATTR_LSB    = 100;
+  localparam int REQ_SNPATTR_BIT    = 104;
+  localparam int REQ_EXPCOMPACK_BIT = 105;
+  localparam int REQ_EXCL_BIT       = 106;
+
+  // RSP flit, 59 bits
+  localparam int RSP_W            = 59;
+  localparam int RSP_QOS_LSB      = 0;
+  localparam int RSP_TGTID_LSB    = 4;
+  localparam int RSP_SRCID_LSB    = 11;
+  localparam int RSP_TXNID_LSB    = 18;
+  localparam int RSP_OPCODE_LSB   = 30;
+  localparam int RSP_RESPERR_LSB  = 35;
+  localparam int RSP_RESP_LSB     = 37;
+  localparam int RSP_FWDSTATE_LSB = 40;
+  localparam int RSP_DBID_LSB     = 43;
+  localparam int RSP_PCRDTYPE_LSB = 55;
+
+  // SNP flit, 99 bits
+  localparam int SNP_W               = 99;
+  localparam int SNP_QOS_LSB         = 0;
+  localparam int SNP_SRCID_LSB       = 4;
+  localparam int SNP_TXNID_LSB       = 11;
+  localparam int SNP_FWDNID_LSB      = 23;
+  localparam int SNP_FWDTXNID_LSB    = 30;
+  localparam int SNP_OPCODE_LSB      = 42;
+  localparam int SNP_ADDR_LSB        = 47;
+  localparam int SNP_NS_BIT          = 96;
+  localparam int SNP_DONOTGOTOSD_BIT = 97;
+  localparam int SNP_RETTOSRC_BIT    = 98;
+
+  // DAT flit, 350 bits
+  localparam int DAT_W           = 350;
+  localparam int DAT_QOS_LSB     = 0;
+  localparam int DAT_TGTID_LSB   = 4;
+  localparam int DAT_SRCID_LSB   = 11;
+  localparam int DAT_TXNID_LSB   = 18;
+  localparam int DAT_HOMENID_LSB = 30;
+  localparam int DAT_OPCODE_LSB  = 37;
+  localparam int DAT_RESPERR_LSB = 41;
+  localparam int DAT_RESP_LSB    = 43;
+  localparam int DAT_DBID_LSB    = 46;
+  localparam int DAT_CCID_LSB    = 58;
+  localparam int DAT_DATAID_LSB  = 60;
+  localparam int DAT_BE_LSB      = 62;
+  localparam int DAT_DATA_LSB    = 94;
+
+  // Request opcodes
+  localparam logic [6:0] OP_READSHARED         = 7'h01;
+  localparam logic [6:0] OP_READCLEAN          = 7'h02;
+  localparam logic [6:0] OP_READONCE           = 7'h03;
+  localparam logic [6:0] OP_READNOSNP          = 7'h04;
+  localparam logic [6:0] OP_READUNIQUE         = 7'h07;
+  localparam logic [6:0] OP_CLEANSHARED        = 7'h08;
+  localparam logic [6:0] OP_CLEANINVALID       = 7'h09;
+  localparam logic [6:0] OP_MAKEINVALID        = 7'h0A;
+  localparam logic [6:0] OP_CLEANUNIQUE        = 7'h0B;
+  localparam logic [6:0] OP_MAKEUNIQUE         = 7'h0C;
+  localparam logic [6:0] OP_EVICT              = 7'h0D;
+  localparam logic [6:0] OP_WRITEEVICTFULL     = 7'h15;
+  localparam logic [6:0] OP_WRITECLEANFULL     = 7'h17;
+  localparam logic [6:0] OP_WRITEUNIQUEPTL     = 7'h18;
+  localparam logic [6:0] OP_WRITEUNIQUEFULL    = 7'h19;
+  localparam logic [6:0] OP_WRITEBACKPTL       = 7'h1A;
+  localparam logic [6:0] OP_WRITEBACKFULL      = 7'h1B;
+  localparam logic [6:0] OP_WRITENOSNPPTL      = 7'h1C;
+  localparam logic [6:0] OP_WRITENOSNPFULL     = 7'h1D;
+  localparam logic [6:0] OP_READNOTSHAREDDIRTY = 7'h26;
+
+  // Response opcodes
+  localparam logic [4:0] RSP_SNPRESP      = 5'h01;
+  localparam logic [4:0] RSP_COMPACK      = 5'h02;
+  localparam logic [4:0] RSP_RETRYACK     = 5'h03;
+  localparam logic [4:0] RSP_COMP         = 5'h04;
+  localparam logic [4:0] RSP_COMPDBIDRESP = 5'h05;
+  localparam logic [4:0] RSP_DBIDRESP     = 5'h06;
+  localparam logic [4:0] RSP_PCRDGRANT    = 5'h07;
+  localparam logic [4:0] RSP_READRECEIPT  = 5'h08;
+  localparam logic [4:0] RSP_SNPRESPFWDED = 5'h09;
+  localparam logic [4:0] RSP_RESPSEPDATA  = 5'h0B;
+
+  // Data opcodes
+  localparam logic [3:0] DAT_SNPRESPDATA       = 4'h1;
+  localparam logic [3:0] DAT_COPYBACKWRDATA    = 4'h2;
+  localparam logic [3:0] DAT_NONCOPYBACKWRDATA = 4'h3;
+  localparam logic [3:0] DAT_COMPDATA          = 4'h4;
+  localparam logic [3:0] DAT_SNPRESPDATAPTL    = 4'h5;
+  localparam logic [3:0] DAT_SNPRESPDATAFWDED  = 4'h6;
+  localparam logic [3:0] DAT_DATASEPRESP       = 4'hB;
+
+  // Write lines of the inbound buffer
+  localparam int IB_WR_LINES = 56;
+
+  // Register map, byte offsets
+  localparam logic [11:0] REG_CTRL        = 12'h000;
+  localparam logic [11:0] REG_STATUS      = 12'h004;
+  localparam logic [11:0] REG_ERR_STATUS  = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h00C;
+  localparam logic [11:0] REG_CREDITS     = 12'h010;
+  localparam logic [11:0] REG_RETRY_WAIT1 = 12'h014;
+  localparam logic [11:0] REG_NODE_MAP    = 12'h100;
+
+  // Error flags of ERR_STATUS
+  localparam int ERR_LINK_SLOT  = 0;
+  localparam int ERR_LINK_OP    = 1;
+  localparam int ERR_MESH_OP    = 2;
+  localparam int ERR_MAP_MISS   = 3;
+  localparam int ERR_WDATA_LINE = 4;
+  localparam int STALE_FLAG     = 5;
 
   // --------------------------------------------------------------------------
   // Flits
@@ -373,10 +516,6 @@ package c2c_tb_pkg;
       default:               return $sformatf("op%02h", opcode);
     endcase
   endfunction
-
-  // Register fields that the package does not name
-  localparam logic [11:0] REG_RETRY_WAIT1 = 12'h014;
-  localparam int          STALE_FLAG      = 5;
 
   // --------------------------------------------------------------------------
   // Port bundles of the core domain

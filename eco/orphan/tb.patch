@@ -102,15 +102,15 @@ diff -ruN a/tb/c2c_ref_model.sv b/tb/c2c_ref_model.sv
 diff -ruN a/tb/c2c_tb_pkg.sv b/tb/c2c_tb_pkg.sv
 --- a/tb/c2c_tb_pkg.sv
 +++ b/tb/c2c_tb_pkg.sv
-@@ -377,6 +377,8 @@
-   // Register fields that the package does not name
-   localparam logic [11:0] REG_RETRY_WAIT1 = 12'h014;
-   localparam int          STALE_FLAG      = 5;
-+  localparam int          ORPHAN_FLAG     = 6;
-+  localparam int          ERR_FLAGS       = 7;
+@@ -153,6 +153,8 @@
+   localparam int ERR_MAP_MISS   = 3;
+   localparam int ERR_WDATA_LINE = 4;
+   localparam int STALE_FLAG     = 5;
++  localparam int ORPHAN_FLAG    = 6;
++  localparam int ERR_FLAGS      = 7;
  
    // --------------------------------------------------------------------------
-   // Port bundles of the core domain
+   // Flits
 diff -ruN a/tb/c2c_tests.svh b/tb/c2c_tests.svh
 --- a/tb/c2c_tests.svh
 +++ b/tb/c2c_tests.svh
