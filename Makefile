@@ -65,7 +65,7 @@ forget  = rm -f $(foreach stage,$(wordlist $(1),99,$(STAGES)),$(STAMPS)/$(stage)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 run_tcl  = mkdir -p $(FLOW_DIR)/logs && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/tcl/$(1).tcl
 
-.PHONY: synth floorplan place report cts route finish early check correlation clock-gates model bench signoff clean-flow
+.PHONY: synth floorplan place report cts route finish early check correlation clock-gates model bench package-mutants signoff clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -247,6 +247,12 @@ model:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# One-line mutants of the RTL package's port formats against the bench,
+# outside CI (about an hour with 4 jobs; tb/package_mutants.py)
+PACKAGE_MUTANT_JOBS ?= 4
+package-mutants:
+	python3 tb/package_mutants.py --jobs $(PACKAGE_MUTANT_JOBS)
 
 # Every stage to GDS for the base and both revisions, their views, which
 # the sign-off runs compare with the committed ones, then the project's own
