@@ -2,24 +2,10 @@
 # ============================================================================
 # package_mutants.py  One-line mutants of the RTL package's port formats
 # ============================================================================
-#
-# Each constant of rtl/c2c_pkg.sv that places a flit or slot field, or
-# gives an opcode, slot type, register offset or error flag, is lowered by
-# one (when above 0) and raised by one, one mutant at a time. The gateway is built with the mutant and the
-# bench of design.json, and the bench's runs (design.json's plusargs) go
-# until the first that fails. A constant that nothing in the RTL reads
-# besides its own line is listed and not simulated, since no output can
-# show a change to it.
-#
-# The probe fails (exit 1) when a mutant of a constant that the RTL reads
-# passes every run, when the unmutated gateway fails a run, and when a
-# build or run ends without the bench's verdict or runs out of time.
-#
-#   python3 tb/package_mutants.py [--jobs 3] [--out build/package_mutants]
-#                                 [--tb DIR] [--only NAME,NAME]
-#
-# --tb takes the bench from another folder (a probe of an older bench);
-# --only limits the mutants to the constants named.
+
+# Usage: python3 tb/package_mutants.py [--jobs 4] [--out DIR] [--tb DIR] [--only NAME,NAME]
+# --tb takes the bench from another folder, and --only limits the mutants
+# to the constants named.
 
 import argparse
 import concurrent.futures
@@ -74,6 +60,7 @@ def mutants(root):
         if not match or not SELECTED.match(match.group(2)):
             continue
         name, value = match.group(2), match.group(4)
+        # A constant read nowhere else can change no output
         others = ''.join(lines[:index] + lines[index + 1:]) + ''.join(rtl)
         if not re.search(r'\b' + name + r'\b', others):
             unread.append(name)
@@ -87,27 +74,39 @@ def mutants(root):
     return lines, found, unread
 
 
-def build(work, root, tb, files, bench_files, package_text):
-    src = os.path.join(work, 'src')
-    shutil.copytree(os.path.join(root, 'rtl'), os.path.join(src, 'rtl'))
-    shutil.copytree(tb, os.path.join(src, 'tb'))
-    open(os.path.join(src, PACKAGE), 'w').write(package_text)
-    sources = [os.path.join(src, f) for f in files]
-    sources += [os.path.join(src, 'tb', os.path.basename(f)) if f.startswith('tb/')
-                else os.path.join(src, f) for f in bench_files]
+def verilate(work, root, tb, files, bench_files, package_text):
+    os.makedirs(os.path.join(work, 'src'))
+    shutil.copytree(os.path.join(root, 'rtl'), os.path.join(work, 'src', 'rtl'))
+    shutil.copytree(tb, os.path.join(work, 'src', 'tb'))
+    open(os.path.join(work, 'src', PACKAGE), 'w').write(package_text)
+
+    # Paths relative to the work folder, so that equal designs give equal
+    # generated models
+    sources = ['src/' + f for f in files]
+    sources += ['src/tb/' + os.path.basename(f) if f.startswith('tb/') else 'src/' + f
+                for f in bench_files]
     command = ['verilator', '--timing', '--timescale', '1ns/1ps', '-Wno-fatal', '-Wno-lint',
                '-Wno-style', '-Wno-UNOPTFLAT', '-Wno-MODDUP', '-Wno-TIMESCALEMOD',
-               '-Wno-ZERODLY', '--Mdir', os.path.join(work, 'obj'), '--cc', '--main',
-               '--exe', '--prefix', 'Vbench', '--top-module', 'c2c_gateway_tb', '-o', 'bench',
-               '--x-initial', 'unique', '--x-assign', 'unique',
-               '-I' + os.path.join(src, 'tb'), '-I' + os.path.join(src, 'rtl'),
+               '-Wno-ZERODLY', '--Mdir', 'obj', '--cc', '--main', '--exe', '--prefix', 'Vbench',
+               '--top-module', 'c2c_gateway_tb', '-o', 'bench', '--x-initial', 'unique',
+               '--x-assign', 'unique', '-Isrc/tb', '-Isrc/rtl',
                os.path.join(root, 'check/clock_gate.v')] + sources
-    log = open(os.path.join(work, 'build.log'), 'w')
-    if subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode:
-        return False
-    return subprocess.run(['make', '-s', '-C', 'obj', '-f', 'Vbench.mk', '-j', '4',
-                           'OPT_FAST=-O0', 'OPT_GLOBAL=-O0'], cwd=work, stdout=log,
-                          stderr=subprocess.STDOUT).returncode == 0
+    with open(os.path.join(work, 'build.log'), 'w') as log:
+        return subprocess.run(command, cwd=work, stdout=log,
+                              stderr=subprocess.STDOUT).returncode == 0
+
+
+def compile_model(work):
+    with open(os.path.join(work, 'build.log'), 'a') as log:
+        return subprocess.run(['make', '-s', '-C', 'obj', '-f', 'Vbench.mk', '-j', '4',
+                               'OPT_FAST=-O0', 'OPT_GLOBAL=-O0'], cwd=work, stdout=log,
+                              stderr=subprocess.STDOUT).returncode == 0
+
+
+def model_sources(work):
+    obj = os.path.join(work, 'obj')
+    return {name: open(os.path.join(obj, name), 'rb').read() for name in sorted(os.listdir(obj))
+            if name.endswith(('.cpp', '.h'))}
 
 
 def run_all(work, runs):
@@ -133,7 +132,7 @@ def run_all(work, runs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--jobs', type=int, default=3)
+    parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--out', default='build/package_mutants')
     parser.add_argument('--tb', default='tb')
     parser.add_argument('--only', default='')
@@ -162,9 +161,10 @@ def main():
     report = [f'bench {args.tb}, {len(runs)} runs, {len(found)} mutants']
     work = os.path.join(out, 'unmutated')
     os.makedirs(work)
-    if not build(work, root, tb, files, bench_files, ''.join(lines)):
+    if not (verilate(work, root, tb, files, bench_files, ''.join(lines)) and compile_model(work)):
         print(f'FAIL  package mutants: the unmutated gateway does not build, see {work}/build.log')
         return 1
+    unmutated = model_sources(work)
     base = run_all(work, runs)
     if base[0] != 'pass':
         print(f'FAIL  package mutants: the unmutated gateway does not pass: {base[1:]}')
@@ -173,10 +173,16 @@ def main():
     def one(mutant):
         index, name, value, new, text, label = mutant
         work = os.path.join(out, label)
-        os.makedirs(work)
         package = list(lines)
         package[index] = text
-        if not build(work, root, tb, files, bench_files, ''.join(package)):
+        if not verilate(work, root, tb, files, bench_files, ''.join(package)):
+            return (name, value, new, 'error', f'build failed, see {work}/build.log')
+        # An unchanged model changes only bits that the RTL does not read
+        if model_sources(work) == unmutated:
+            shutil.rmtree(os.path.join(work, 'obj'), ignore_errors=True)
+            return (name, value, new, 'same',
+                    'Verilator builds the same model as without the mutant, so no run can differ')
+        if not compile_model(work):
             return (name, value, new, 'error', f'build failed, see {work}/build.log')
         outcome = run_all(work, runs)
         shutil.rmtree(os.path.join(work, 'obj'), ignore_errors=True)
@@ -196,9 +202,11 @@ def main():
     for name in unread:
         report.append(f'unread    {name}: read nowhere in the RTL, no output can show it')
 
+    # Every mutant must be caught or leave the model as it is
     caught = sum(r[3] == 'caught' for r in results)
-    bad = [r for r in results if r[3] != 'caught']
+    bad = [r for r in results if r[3] not in ('caught', 'same')]
     summary = (f'{caught} of {len(results)} mutants caught, '
+               f'{sum(r[3] == "same" for r in results)} with an unchanged model, '
                f'{sum(r[3] == "survived" for r in results)} survived, '
                f'{sum(r[3] == "error" for r in results)} errors; '
                f'{len(unread)} constants read nowhere in the RTL')
