@@ -552,6 +552,41 @@ STATUS.FREE_COUNT at 255. The run requires that each of the entries 224
 to 239 held such a read when an entry with its low index bits was
 allocated for a write.
 
+Sign-off's mutants change the logic of the modules, not the constants of
+the RTL package. Those are probed by `make package-mutants`
+(tb/package_mutants.py), which lowers by one (when above 0) and raises by
+one each constant that places a flit or slot field, or gives an opcode,
+slot type, register offset or error flag. The gateway is built with one
+mutant at a time and the twelve runs go until the first that fails. A
+mutant from which Verilator generates the same model as from the
+unmutated RTL is not simulated. At commit ffcc794, 172 of the
+173 mutants of the 89 constants that the RTL reads were caught, and
+the model of one was unchanged (runs/package_mutants.txt). That one
+raises REG_NODE_MAP to 0x101, and the register decode reads only bits 11
+to 8 of that offset.
+
+The other 21 such constants are read nowhere in the RTL but on their own
+line, because the gateway passes those fields on inside the flit without
+reading them. They are QoS, TgtID, Size, Addr, NS, MemAttr, SnpAttr and
+Excl of the request, RespErr, Resp and FwdState of the response, every
+snoop field but SrcID, and the slot type's position. A change to one of
+them leaves the gateway's logic as it is, so no output can show it.
+
+The flit widths and the sizes at the head of the package are left out of
+the probe. RSP_W raised to 60 passed all twelve runs, because the bench's
+connection pads a wider input port with 0 and drops the extra bit of a
+wider output port, and the bench sends 0 in the unused bits of every
+slot, so only the block's pins show it. Sign-off's design check refused a bench that read
+the port widths through the design's hierarchy (bench/inside). Its
+rebuilt check compares the LEF abstract with views/, but no width mutant
+was laid out to see that check fail, and the other widths were not
+simulated.
+
+With the bench of commit be7d2f4, which took its formats from the RTL
+package, SNP_SRCID_LSB lowered to 3 passed all twelve runs, since the
+bench packed and unpacked snoops at the same wrong position as the RTL.
+The probe fails there, as it must.
+
 10.3 Equivalence
 ----------------
 

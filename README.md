@@ -24,6 +24,18 @@ check passed beside them, the four-state simulation on
 each revision's own RTL included (record 19, section 6). The figures of
 this README come from that run unless another run is named.
 
+After that run the bench changed (f079c6b): it now takes the flit and
+slot formats, opcodes, register offsets and sizes from the interface
+specification instead of the RTL package, so a field placed wrongly in
+the package shows at the ports (plan, section 10). No RTL, constraint or
+flow file changed. At commit ffcc794, sign-off's function group (lock,
+design, bench, coverage and mutants) passes with the changed bench for
+the base and both revisions (SIGNOFF PARTIAL, 5 passed each), gatesim
+passes its 12 runs on the synthesized netlist, and `make package-mutants`
+catches 172 of 173 mutants. The layout checks and gatesim on the
+final netlist were not run again with it, so the SIGNOFF PASS above is
+that of dcc4a3e.
+
 That run worked in run 19's build folder and redid no layout stage, since
 every stage key was unchanged: run 18 had made synthesis and global
 placement at equal keys from an empty build folder, and run 19 every
@@ -76,7 +88,7 @@ them (record 16, section 6).
 | Throughput | 0.99 on each of four figures | 1.0000 on all four | sign-off bench and goals |
 | Latency | at most 5 cycles each way | 3 in, 4 out (4 and 6 with one container of back-pressure) | sign-off bench |
 | Size | about 50,000 cells (an estimate), INGRESS_DEPTH 6 to 12; planned 90,000 within 2% (plan, section 5) | 90,691 placed cells at INGRESS_DEPTH 6, 1.008 times the plan; 103,225 final with the tree and hold cells | `make placed-cells` |
-| Function | bench, gate-level, coverage, mutants | 12 of 12 bench runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, survivors 16, 24, 90 and 105, each with its reason in the plan (section 10.2); the orphan caught 29 of 30; gatesim 24 of 24 on the synthesized and on the final netlist of each block | sign-off |
+| Function | bench, gate-level, coverage, mutants | 12 of 12 bench runs; 99.8% of lines, 98.5% of branches; 28 of 30 mutants caught, 18 of 20 in control logic, survivors 16, 24, 90 and 105, each with its reason in the plan (section 10.2); the orphan caught 29 of 30; gatesim 24 of 24 on the synthesized and on the final netlist of each block; with the bench of f079c6b at ffcc794, the same bench, coverage and mutant figures, and `make package-mutants` caught 172 of 173 mutants of the RTL package's port formats, with 1 leaving the model unchanged (plan, section 10.2) | sign-off; `make package-mutants` |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes with 26 of 95,537 points resting on its random runs (26 of 95,543 in each revision), each a flop without reset that only loads 0, with its reason in the plan (section 10.3) | sign-off |
 | Four-state reset | no control output unknown after either reset | 17 control outputs known in 3 runs on the RTL of the base and of each revision | `make four-state-sim`, run by `make signoff` |
 | ECOs | reserve and orphan, 150 cells added, 300 moved; patch estimates 80 gates and 2 flops, and 40 gates and 1 flop | reserve: 85 gates and 2 flops by its patch, 89 cells added and 7 moved. Orphan: 23 gates and 2 flops by its patch, 25 added and 0 moved | sign-off goals; record 19 |
@@ -110,6 +122,7 @@ Debian's packages for the protocol models (`apt-get install rumur`).
 | `make own-checks` | scan shift simulation, four-state simulation, layout targets, clock arrival at the port registers and the placed cell count (check/check.mk) |
 | `make own-checks-selftest` | each own check on a broken input, where it must fail |
 | `make bench` | lock, design, bench, coverage and mutants |
+| `make package-mutants` | one-line mutants of the RTL package's port formats against the bench, outside CI (about an hour) |
 | `make eco` | the patched RTL and testbench copies of both ECO revisions in build/eco |
 | `make eco-layout-reserve`, `make eco-layout-orphan` | a revision's synthesis, its patch of the base's final database (flow/eco/apply.tcl with eco/REVISION/patch.tcl), the patch's route, the ECO rounds and the final steps, in build/eco/REVISION/flow |
 | `make views` | GDS, netlist, SPEF, SDC per mode, LEF abstract, Liberty at SS and FF and the edge pin orders of the base and both revisions, in build/views; `make views-commit` copies the LEF and Liberty files to views/ |
@@ -185,6 +198,11 @@ revisions with the patches of 79dc77a.
 
 ## Open items
 
+- No bench run sees a flit width of the RTL package raised by one: with
+  RSP_W at 60 all twelve runs pass, since the extra bit is padded or
+  dropped where the bench connects the port. Only the block's pins show
+  it, which sign-off's rebuilt check compares with views/, and no such
+  mutant was laid out to see that check fail (plan, section 10.2).
 - Release 1.0: the verdicts come from `make signoff` in a build folder
   whose stages were made at equal keys by runs 18 and 19, not from one
   run from a clean checkout and an empty build folder, which takes about
