@@ -155,7 +155,9 @@ to u_core_ready_sync.q and shifted every chain through. In a fresh clone of bba1
 with an empty HOME it passed in 1,457 seconds (24 minutes, 4 passed, 0
 failed), beside the views and revision checks of run 19. In a fresh clone of dc7cdd0
 with an empty HOME it passed in 1,684 seconds (28 minutes, 4 passed, 0
-failed, nothing else running).
+failed, nothing else running), and in a fresh clone of 5d68faf, with the
+bench that takes its formats from the specification, in 1,470 seconds
+(25 minutes, 4 passed, 0 failed, nothing else running).
 
 ## Documents
 
